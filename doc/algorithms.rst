@@ -115,23 +115,29 @@ For i = 0 to 8, in order:
 
 1. For j = 0 to i-1:
 
-   - W_ij = sat32(A_ij - ((sum over k < j of W_ik * L_jk) >> 16))
-   - L_ij = sat32((W_ij * P_j) >> (45 - e_j))
+   - W_ij = sat32(A_ij - ((sum over k < j of W_ik * L_jk) >> 24))
+   - L_ij = sat32((W_ij * P_j) >> (37 - e_j))
 
-2. D_i = A_ii - ((sum over k < i of W_ik * L_ik) >> 16).
-3. If D_i <= A_ii >> 12, the fit is singular.
+2. D_i = A_ii - ((sum over k < i of W_ik * L_ik) >> 24).
+3. If D_i <= A_ii >> 16, the fit is singular.
 4. Otherwise e_i = 31 - bitlen(D_i) and P_i = (2^61 - 1) / (D_i << e_i), an
    integer division whose quotient lies between 2^30 and 2^31.
 
-Sums are exact; products of 32-bit values are 64 bits and the sums stay
-within 68 bits. A singular fit stops and gives the identity filter.
+L carries 24 fraction bits and W and D the scale of A. Sums are exact;
+products of 32-bit values are 64 bits and the sums stay within 68 bits. A
+singular fit stops and gives the identity filter. The threshold lies well
+above the rounding noise of D (about A_ii / 2^21), so a rank-one statistic
+such as a flat picture is always found singular, while the pivots of smooth
+content, whose statistics are not mean-removed, stay above it.
 
 3.3 Substitution and rounding
 -----------------------------
 
-1. For i = 0 to 8: z_i = sat32(b_i - ((sum over k < i of L_ik * z_k) >> 16)).
-2. For i = 0 to 8: y_i = sat32((z_i * P_i) >> (45 - e_i)).
-3. For i = 8 down to 0: c_i = sat32(y_i - ((sum over k > i of L_ki * c_k) >> 16)).
+1. For i = 0 to 8: z_i = sat32(b_i - ((sum over k < i of L_ik * z_k) >> 24)).
+2. For i = 0 to 8: y_i = sat32((z_i * P_i) >> (45 - e_i)), with 16 fraction
+   bits.
+3. For i = 8 down to 0: c_i = sat32(y_i - ((sum over k > i of L_ki * c_k) >> 24)),
+   with 16 fraction bits.
 4. q_i = sign(c_i) * ((|c_i| + 512) >> 10), the coefficient in 1/64 rounded
    half away from zero.
 5. q_0 to q_7 are clipped to -64 .. 63, and q_8 = 64 - 2 * (q_0 + ... + q_7).

@@ -108,6 +108,12 @@ discarded, and the block then discards beats until a start beat.
 After ``rst_n`` the block discards beats until a start beat, without counting
 an error.
 
+A beat with the start flag set always begins a picture, which takes the next
+picture number and the configuration then in effect. Its other fields are
+then checked as the first beat of that picture. If they differ, that picture
+ends at once with a tag error and an invalid message, and the beat is
+discarded.
+
 2.4 Flow control
 ----------------
 
@@ -168,8 +174,10 @@ A valid picture's message is sent in this order:
    half 0 and, with 16 bands, OFFSET half 1.
 3. TRAILER.
 
-A component whose enable is 0 in the picture's configuration gets ALF and
-ESAO words with the on flag and counts at 0.
+A component whose ALF enable is 0 in the picture's configuration gets an ALF
+word with the on flag and the filter count at 0. One whose ESAO enable is 0
+gets an ESAO word with the on flag and the band count field at 0. Each enable
+acts only on its own word.
 
 3.3 Picture number
 ------------------
