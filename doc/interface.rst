@@ -122,8 +122,9 @@ follows a reset, until the configuration has been reloaded after a reset, and
 from the last beat of a picture until that picture's result message has been
 handed to the result interface. Otherwise it follows the free space in the
 window. A picture in progress is processed at one centre every three cycles,
-whatever the frame size, except that the lanes wait for a fold that has not
-finished (frames of fewer than 16 centres).
+whatever the frame size. A fold needs 39 cycles between captures, less than
+the 48 cycles of the smallest frame (16 centres), so the lanes never wait for
+it.
 
 3 Result words
 ==============
