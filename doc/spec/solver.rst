@@ -240,7 +240,7 @@ Edge   Stage           Action
 4      product         sum of the partial products, 64 bits
 5      accumulate      load or add into one of two 68-bit accumulators,
                        the addend optionally shifted left by 31
-6      post            W, c (saturated), L (shift by 45 - e_j, saturated),
+6      post            W, c (saturated), L (shift by 37 - e_j, or 45 - e_j for y, saturated),
                        D and pivot test, t_i, or dD
 =====  ==============  ======================================================
 
