@@ -95,24 +95,22 @@ The picture in which it occurs ends at once, its statistics are discarded and
 its result message is sent with the valid flag cleared (section 3.4). The tag
 error count in the ring status is incremented once for each such event.
 
-After a tag error the block takes and discards every beat until a beat with
-the start flag set. A beat with the start flag set that arrives where another
-beat was expected is itself the tag error and also the first beat of the next
-picture. It is taken and held, and the next picture begins with it once the
-invalid result has been sent and the ESAO statistics have been cleared.
+A start beat is a beat whose tag is exactly that of a picture's first beat:
+start flag 1, end flag 0, beat 0, row 0, component 0 (tag 0x0001). A beat
+with the start flag set and any other field different is not a start beat.
 
-Between pictures the block expects a start beat. A beat without the start flag
-there is a tag error of no picture. It increments the tag error count, is
-discarded, and the block then discards beats until a start beat.
+After a tag error the block takes and discards every beat until a start
+beat. A start beat that arrives where another beat was expected is itself
+the tag error and also the first beat of the next picture. It is taken and
+held, and the next picture begins with it once the invalid result has been
+sent and the ESAO statistics have been cleared.
+
+Between pictures the block expects a start beat. Any other beat there is a
+tag error of no picture. It increments the tag error count, is discarded,
+and the block then discards beats until a start beat.
 
 After ``rst_n`` the block discards beats until a start beat, without counting
 an error.
-
-A beat with the start flag set always begins a picture, which takes the next
-picture number and the configuration then in effect. Its other fields are
-then checked as the first beat of that picture. If they differ, that picture
-ends at once with a tag error and an invalid message, and the beat is
-discarded.
 
 2.4 Flow control
 ----------------

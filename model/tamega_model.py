@@ -155,6 +155,10 @@ def picture_samples(config):
 # ----------------------------------------------------------------------------
 
 
+# The first beat of every picture: start flag, beat 0, row 0, component Y
+START_TAG = 0x0001
+
+
 def make_tag(start, end, column, row, comp):
     return (start & 1) | (end & 1) << 1 | (column & 0x1F) << 2 | (row & 0x7F) << 7 | (comp & 0x3) << 14
 
@@ -749,10 +753,10 @@ class TamegaModel:
                 self.store_beat(beat)
                 return
             self.tag_error()
-            if tag & 1:
+            if tag == START_TAG:
                 self.begin_picture(index, beat)
             return
-        if tag & 1:
+        if tag == START_TAG:
             self.begin_picture(index, beat)
             return
         if self.state == STATE_IDLE:
@@ -786,12 +790,7 @@ class TamegaModel:
         self.esao_error = [[0] * (ESAO_CLASSES * BANDS) for _ in range(3)]
         self.begin_frame()
         self.state = STATE_PICTURE
-
-        # A start beat whose other fields are wrong ends its own picture and is discarded.
-        if beat_tag(beat) == self.expected:
-            self.store_beat(beat)
-        else:
-            self.tag_error()
+        self.store_beat(beat)
 
     # Frame assembly
 

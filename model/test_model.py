@@ -278,6 +278,16 @@ class StreamTest(unittest.TestCase):
         reference.run(beats, [SMALL])
         self.assertEqual(model.results[1].words[1:-1], reference.results[0].words[1:-1])
 
+    def test_malformed_start_beat_is_no_start(self):
+        beats = noisy_beats(SMALL, 8)
+        malformed = beats[0] | (1 << 87)
+        model = tm.TamegaModel()
+        model.run(beats + [malformed] + beats[1:4] + beats, [SMALL, SMALL])
+        self.assertEqual(model.tag_errors, 1)
+        self.assertEqual([result.valid for result in model.results], [True, True])
+        self.assertEqual(model.results[1].number, 1)
+        self.assertEqual(model.results[1].first_beat, len(beats) + 4)
+
     def test_tag_error_count_saturates(self):
         beats = noisy_beats(SMALL, 7)
         stream = [beats[0], beats[2]] * 300
