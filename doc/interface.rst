@@ -119,8 +119,11 @@ an error.
 follows a reset, until the configuration has been reloaded after a reset, and
 from the last beat of a picture until that picture's result message has been
 handed to the result interface. Otherwise it follows the free space in the
-window. A picture in progress is processed at one centre every three cycles,
-whatever the frame size. A fold needs 39 cycles between captures, less than
+window. With the source always valid, a picture of full CTUs is processed at
+one centre every three cycles with no gap between frames. Narrow partial CTUs
+at the right and bottom edges (32 luma columns or fewer, or 8 luma rows) lose
+a few cycles at row and frame changes, as the window section of the
+specification quantifies. A fold needs 39 cycles between captures, less than
 the 48 cycles of the smallest frame (16 centres), so the lanes never wait for
 it.
 
