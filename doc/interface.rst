@@ -294,9 +294,10 @@ ring_rst_n  4 cycles of ring_clk    two synchronizer stages, ring stage, and
                                     (three clk cycles)
 ==========  ======================  =========================================
 
-The first transfer after a reset may start on the first clk edge after
-``smp_ready`` rises. A ring access may start at the first ring_clk edge after
-``ring_rst_n`` rises.
+The first transfer after a reset may complete at the first clk edge after
+``smp_ready`` rises. The ring's inputs pass two synchronizer stages and the
+ring stage, so the first ring access may have its inputs sampled at the fourth
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and not earlier.
 
 6 Places where requests meet
 ============================

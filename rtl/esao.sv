@@ -151,11 +151,20 @@ module esao #(
     end
   end
 
+  // Registers start unknown, so the assertions wait for the first reset
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   for (genvar m = 0; m < 2; m++) begin : g_mem
     assign mem_ce[m] = centre_read_sel[m] | centre_write_sel[m] | clear_write | esao_rd_en | solver_clear;
     assign mem_we[m] = centre_write_sel[m] | clear_write | solver_clear;
 
-    a_esao_port : assert property (@(posedge clk) disable iff (core_rst)
+    a_esao_port : assert property (@(posedge clk) disable iff (core_rst || !assert_armed)
       $onehot0({centre_read_sel[m], centre_write_sel[m], clear_write, esao_rd_en, solver_clear}));
   end
 

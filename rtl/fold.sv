@@ -255,10 +255,19 @@ module fold (
   // Assertions
   // ==========================================================================
 
-  a_corr_port : assert property (@(posedge clk) disable iff (core_rst)
+  // Registers start unknown, so the assertions wait for the first reset
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  a_corr_port : assert property (@(posedge clk) disable iff (core_rst || !assert_armed)
     !(stat_rd_en && fold_access));
 
-  a_corr_idle : assert property (@(posedge clk) disable iff (core_rst)
+  a_corr_idle : assert property (@(posedge clk) disable iff (core_rst || !assert_armed)
     !(stat_rd_en && running));
 
 endmodule

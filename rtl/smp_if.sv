@@ -724,10 +724,19 @@ module smp_if (
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (core_rst) queue_count <= 2'd2);
-  assert property (@(posedge clk) disable iff (core_rst) !(queue_count == 2'd2 && port_valid && !pop));
-  assert property (@(posedge clk) disable iff (core_rst) !(pop && !head_valid));
-  assert property (@(posedge clk) disable iff (core_rst) !(forward && beat_valid && !beat_ready));
-  assert property (@(posedge clk) disable iff (core_rst) !(mode == MODE_RUN && beat_row > rows_last));
+  // Registers start unknown, so the assertions wait for the first reset
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_rst || !assert_armed) queue_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (core_rst || !assert_armed) !(queue_count == 2'd2 && port_valid && !pop));
+  assert property (@(posedge clk) disable iff (core_rst || !assert_armed) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (core_rst || !assert_armed) !(forward && beat_valid && !beat_ready));
+  assert property (@(posedge clk) disable iff (core_rst || !assert_armed) !(mode == MODE_RUN && beat_row > rows_last));
 
 endmodule

@@ -332,10 +332,19 @@ module win (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Registers start unknown, so the assertions wait for the first reset
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // One access per macro and cycle: a write never meets a read
-  assert property (@(posedge clk) disable iff (rst) !(read_request && write_grant));
-  assert property (@(posedge clk) disable iff (rst) !(buf_write[0] && buf_write[1]));
-  assert property (@(posedge clk) disable iff (rst) buf_we[0] |-> !issue_valid);
-  assert property (@(posedge clk) disable iff (rst) buf_we[1] |-> !issue_valid);
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(read_request && write_grant));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(buf_write[0] && buf_write[1]));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) buf_we[0] |-> !issue_valid);
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) buf_we[1] |-> !issue_valid);
 
 endmodule

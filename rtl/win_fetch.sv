@@ -310,12 +310,21 @@ module win_fetch (
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) row_count <= ROW_SLOTS);
-  assert property (@(posedge clk) disable iff (rst) orig_count <= ORIG_SLOTS);
-  assert property (@(posedge clk) disable iff (rst) complete <= row_count);
-  assert property (@(posedge clk) disable iff (rst) !(desc_load && pending_valid && !frame_load));
-  assert property (@(posedge clk) disable iff (rst) row_end |-> (complete >= advance));
-  assert property (@(posedge clk) disable iff (rst) row_end |-> (orig_count != 3'd0));
-  assert property (@(posedge clk) disable iff (rst) orig_base_slot[0] == base[0]);
+  // Registers start unknown, so the assertions wait for the first reset
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) row_count <= ROW_SLOTS);
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) orig_count <= ORIG_SLOTS);
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) complete <= row_count);
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(desc_load && pending_valid && !frame_load));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) row_end |-> (complete >= advance));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) row_end |-> (orig_count != 3'd0));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) orig_base_slot[0] == base[0]);
 
 endmodule

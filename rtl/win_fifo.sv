@@ -119,9 +119,18 @@ module win_fifo #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) !(pop && !head_valid));
-  assert property (@(posedge clk) disable iff (rst) !(store && stored == COUNT_BITS'(DEPTH) && !reload));
-  assert property (@(posedge clk) disable iff (rst) occupancy <= COUNT_BITS'(DEPTH + 1));
-  assert property (@(posedge clk) disable iff (rst) stored <= COUNT_BITS'(DEPTH));
+  // Registers start unknown, so the assertions wait for the first reset
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(store && stored == COUNT_BITS'(DEPTH) && !reload));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) occupancy <= COUNT_BITS'(DEPTH + 1));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) stored <= COUNT_BITS'(DEPTH));
 
 endmodule

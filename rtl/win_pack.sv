@@ -188,10 +188,19 @@ module win_pack (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Registers start unknown, so the assertions wait for the first reset
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // Original samples go to the macro of their row, beside the three odd rows
-  assert property (@(posedge clk) disable iff (rst) orig_start |-> (next_orig_slot[0] != next_slot[0]));
-  assert property (@(posedge clk) disable iff (rst) !(take && emit && !queue_empty));
-  assert property (@(posedge clk) disable iff (rst) !(write_grant && !write_request));
-  assert property (@(posedge clk) disable iff (rst) !(take && emit && beat_row_first));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) orig_start |-> (next_orig_slot[0] != next_slot[0]));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(take && emit && !queue_empty));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(write_grant && !write_request));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(take && emit && beat_row_first));
 
 endmodule

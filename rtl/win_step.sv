@@ -243,8 +243,17 @@ module win_step (
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) !(capture_valid && capture_index == 2'd0 && next_full && !transfer));
-  assert property (@(posedge clk) disable iff (rst) !(unit_start && next_full && !transfer));
-  assert property (@(posedge clk) disable iff (rst) !(emit && !credit));
+  // Registers start unknown, so the assertions wait for the first reset
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(capture_valid && capture_index == 2'd0 && next_full && !transfer));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(unit_start && next_full && !transfer));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(emit && !credit));
 
 endmodule

@@ -1,0 +1,336 @@
+.. ============================================================================
+.. verification.rst  Testbench, runs and how to run them
+.. ============================================================================
+
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``tamega_alf_tb``, which holds the design once as ``dut`` at its default lane
+count. The testbench drives the sample bus as the filter partition would,
+takes the result stream as a sink, and reads and writes the register ring as
+a host. Every result word is compared with the word written by the reference
+model into the case files, so the testbench itself holds no model of the
+statistics or of the solver. It touches no signal inside the design, and it
+reads its case files and writes none.
+
+Testbench
+---------
+
+The testbench is made of the parts listed below.
+
+=================  ===========================================================
+Part               Function
+=================  ===========================================================
+Clocks             ``clk`` at the period given by ``+period_ns`` (0.889 ns
+                   nominal), ``ring_clk`` at 5 ns from a first edge between 1
+                   and 3.8 ns that changes with the run, so the two clocks
+                   meet at a different phase in every run
+Sample source      sends the beats of a picture with valid and ready, either
+                   valid in every cycle or valid at random with 60% chance,
+                   never withdrawing a beat before it is taken
+Result sink        takes result words with ``res_ready`` always 1, at random,
+                   in random bursts of up to 400 cycles low, or up to a given
+                   word of a message
+Ring host          shifts the 96-bit chain LSB first through ``ring_si`` with
+                   ``ring_shift``, pulses ``ring_update``, and reads the old
+                   chain back from ``ring_so`` during the same shift
+Port monitor       the checks of the next section, on ports only
+Scoreboard         compares each word taken with the next expected word
+=================  ===========================================================
+
+Inputs are driven 100 ps after the rising edge of their clock and outputs are
+sampled at the rising edge. The resets are driven at any phase, but never
+within 50 ps of a rising edge of either clock, so that the testbench and the
+design count the same edges.
+
+Each picture's configuration is written into the ring before the picture's
+first beat, and the source waits 24 ring cycles after ``ring_update`` before
+it sends that beat. Pictures that are sent again, or sent after ``rst_n``,
+are expected with the picture number that section Picture number of the port
+interface document gives them, so the HEADER and TRAILER numbers of the case
+file are replaced by the count of pictures begun since ``rst_n``. The
+malformed case is sent once from reset and keeps the numbers of the case
+file.
+
+Case files
+----------
+
+The cases are written by the reference model into ``tests/cases/<case>/``
+and read with ``$readmemh``. Each holds the three files below.
+
+=============  =============================================================
+File           Line
+=============  =============================================================
+beats.hex      one 96-bit beat, 24 hex digits
+results.hex    one 64-bit expected result word, 16 hex digits
+pictures.hex   ``{beat_count[31:0], result_word_count[31:0], config[63:0]}``,
+               the configuration being the ring word [63:0] in effect at the
+               picture start
+=============  =============================================================
+
+Before sending a well-formed case, the testbench checks every beat's tag
+against the frame order of section Frames and order of the port interface
+document, the beat count against the picture size, and that each picture's
+words form one message. Before sending the malformed case, it applies the tag
+rules of section Tag check and realignment to the whole beat stream, and
+checks that the case holds the same sequence of valid and invalid messages.
+The tag error count found this way is the count expected in the ring status.
+A missing or short file fails the run.
+
+Port checks
+-----------
+
+The checks below run in every run from the first reset on. Nothing is judged
+before the first reset has reached the port registers, so a run may start
+from any state.
+
+==============================================  ==============================
+Check                                           Rule
+==============================================  ==============================
+Every word taken equals the next expected word  Result words, Message order
+No word is taken where none is expected         Message order, Core reset
+Every message starts with a HEADER, holds no    Word format, Message order
+second HEADER, and its TRAILER counts the
+words of the message and carries the HEADER's
+picture number
+Every word type is one of the listed types      Word format
+No beat and no word is taken at the fifth or    Core reset, Minimum lengths
+a later rising edge of ``rst_n`` low
+No beat is taken at the first 204 rising        Core reset, Flow control
+edges after ``rst_n`` rises (ESAO clear)
+``smp_ready`` and ``res_valid`` are never       Ports
+unknown, and ``res_data`` is known while
+``res_valid`` is 1
+``res_valid`` stays 1 and ``res_data`` stays    Ports (valid/ready rule)
+unchanged until the word is taken
+``smp_ready``, ``res_valid`` and ``res_data``   Core reset
+change only at a rising edge of ``clk``, and
+``ring_so`` only at a rising edge of
+``ring_clk``
+``ring_so`` is 0 from the fifth rising edge of  Ring reset
+``ring_rst_n`` low
+The old chain read back holds the word last     Operation, Register map
+written in bits [63:0] and 0 in [95:88]
+The chain read after ``ring_rst_n`` holds the   Ring reset, Register map
+defaults of the register map and 0 status
+``pictures_done`` equals the messages taken     Register map, Core reset
+since ``rst_n``, and ``tag_errors`` the tag
+errors sent since ``rst_n``
+==============================================  ==============================
+
+The status is read 64 ring cycles after the last message, since it is copied
+to the ring only about every 30 ring cycles. To read it, the host pulses
+``ring_update`` with the committed configuration still in the chain, so the
+shadow is written again with the same word.
+
+A run stops at the first failure and prints ``BENCH FAIL`` with the word
+index, the line of ``results.hex``, and the expected and received words. A
+watchdog fails the run when no beat and no word has been taken for 200,000
+cycles, or when the run passes 60 million cycles.
+
+Configuration probe
+-------------------
+
+Many reset and ring cases need only to know which configuration the core
+holds, and a whole picture takes about as long as the solver. The testbench
+therefore sends a probe: a start beat followed by a beat whose column field
+is 2 where 1 is expected. By section Invalid pictures of the port interface
+document the core answers with a HEADER of valid 0 and tag error 1, whose
+enables, width and height are those of the configuration it committed, and a
+TRAILER of two words. A probe costs the ESAO clear and a few hundred cycles,
+and it adds one to the expected tag error count and to the picture number.
+The random configurations used with probes differ from the configurations
+they are compared with in every field that the HEADER shows, so a mix of two
+words is seen.
+
+Runs
+----
+
+Each run is selected by its plusargs, and ``+case=NAME[,NAME]`` replaces its
+cases. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 46 22
+
+   * - Run
+     - Cases
+     - Checks
+     - Covers
+   * - ``test=workload``
+     - workload
+     - Three pictures, source always valid, sink always ready. Prints both
+       figures.
+     - throughput and latency goals; review findings 1, 10 and 11
+   * - ``test=one_ctu``
+     - one_ctu
+     - Random inputs with both resets high for a random time, then both
+       resets and one 8x8 picture.
+     - review finding 3
+   * - ``test=edge``
+     - edge_ctus
+     - Partial edge CTUs and 4-sample chroma frames.
+     - frame order, fold stall
+   * - ``test=backpressure``
+     - edge_ctus
+     - Random valid on the sample bus; random ready and holds of up to 400
+       cycles on the result stream.
+     - flow control of both streams
+   * - ``test=core_reset``
+     - one_ctu
+     - ``rst_n`` alone at a random beat of a picture, whose remaining beats
+       are then discarded without an error; at words 0 and 1 of a two-word
+       message and at a random word and the last word of a whole message,
+       with ``res_ready`` low and high during the reset; in 36 clk steps
+       across a ring-to-core transfer, after which the reloaded shadow must
+       be complete; after one and after two updates; then a whole picture
+       whose first beat waits for ``smp_ready``.
+     - reset requirements; review findings 4, 5, 6 and 14
+   * - ``test=ring_reset``
+     - one_ctu
+     - ``ring_rst_n`` alone in mid-picture, that picture and the next
+       checked on the old configuration; in 28 clk steps across a transfer,
+       where the old configuration must stay if the reset falls before the
+       edge that samples ``ring_update``, and old or new, complete,
+       otherwise; after one and after two updates; ring accesses in the
+       first ring cycle after the reset; then a whole picture configured
+       that way.
+     - reset requirements; review findings 5 and 15
+   * - ``test=both_resets``
+     - one_ctu
+     - Both resets at 8 clk and 4 ring cycles, from a random start and in
+       34 clk steps across a transfer, the core then holding the defaults;
+       a whole picture at the end.
+     - reset requirements; review findings 5 and 16
+   * - ``test=config_update``
+     - config_update
+     - Each next configuration written mid-way through the picture before
+       it; a second ``ring_update`` 2, 3 and 4 ring cycles after the first
+       with the chain shifted between them, the core ending with the second
+       word complete; a whole picture configured that way.
+     - review finding 16
+   * - ``test=malformed``
+     - malformed
+     - Wrong tags, discarded beats, a stray beat between pictures and a
+       picture ended by the next start beat; exact tag error count.
+     - review findings 4 and 17
+   * - ``test=flat``
+     - flat_max, flat_zero
+     - Every sample 1023, then every sample 0.
+     - review finding 2
+   * - ``test=large_small``
+     - large_small
+     - A 192x192 picture, then a 64x64 picture with 15 regions empty.
+     - review finding 3
+   * - ``test=wide``
+     - wide_3840, lambda_off
+     - 60 CTUs in a row with the width field above its limit; lambdas at
+       65535 and enables at 0.
+     - register map limits
+
+Figures
+-------
+
+The runs print the figures below as ``FIGURE name value``.
+
+=====================  ==========================================================  =========
+Figure                 Definition                                                  Goal
+=====================  ==========================================================  =========
+cycles_per_ksample     ``clk`` cycles from the first taken beat of a picture's     3000
+                       second CTU to the first taken beat of its last CTU, per
+                       1000 picture samples of the CTUs in between (each CTU
+                       counted as w*h*3/2), rounded, the largest over the
+                       pictures of ``test=workload``
+latency_cycles         the most ``clk`` cycles from a picture's last taken beat    100,000
+                       to its last taken result word; printed by runs with the
+                       sink always ready
+=====================  ==========================================================  =========
+
+Values the documents leave open
+-------------------------------
+
+Where the port interface document gives no figure, the testbench uses the
+values below.
+
+==============================  ============================================
+Value                           Choice
+==============================  ============================================
+Commit after ``ring_update``    the next beat waits 24 ring cycles, which
+                                covers a transfer that waits behind another
+Transfers at the start of a     beats and words may still be taken at the
+core reset                      first four rising edges of ``rst_n`` low
+                                (two synchronizer stages, the port stage and
+                                the edge at which the port registers load 0)
+Ring chain after a ring reset   the register map defaults in [63:0] and 0 in
+                                [95:64]
+Status delay                    64 ring cycles
+Reset falling during a          the old configuration is required only where
+transfer                        ``ring_rst_n`` falls before the ``ring_clk``
+                                edge that samples ``ring_update``
+==============================  ============================================
+
+The rule that ``smp_ready`` is 0 from a picture's last beat until its message
+has been handed to the result interface is not checked at the ports, since
+the hand-over is not seen there.
+
+Running the bench
+-----------------
+
+The testbench is built once with Verilator from the project root, with the
+package first, and each run is started with its plusargs, for example:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
+       --top-module tamega_alf_tb --Mdir build/tb/obj -o bench \
+       rtl/tamega_pkg.sv $(ls rtl/*.sv | grep -v tamega_pkg) tb/models/*.sv \
+       tb/tamega_alf_tb.sv
+   build/tb/obj/bench +test=workload +period_ns=0.889
+
+``+seed=N`` changes the random choices, whose default seed is taken from the
+run's name, and ``+cases_dir=DIR`` reads the cases from another folder. The
+sign-off command builds the same files and runs every entry of the bench's
+plusargs list.
+
+Results on the RTL
+------------------
+
+The testbench was built with Verilator 5.046 as above on the RTL at its
+default lane count (L = 18), and each run was started with ``+period_ns=0.889``
+and the default seed. The results are listed below, with the simulated
+``clk`` cycles and the CPU time of the simulation.
+
+===================  ======  =========  =======  ============================
+Run                  Result  Cycles     CPU (s)  Figures
+===================  ======  =========  =======  ============================
+test=workload        pass    298,761    1.71     cycles_per_ksample 3000,
+                                                 latency_cycles 27908
+test=one_ctu         pass    18,788     0.16     latency_cycles 16433
+test=edge            pass    68,574     0.39     latency_cycles 22185
+test=backpressure    pass    69,959     0.49
+test=core_reset      pass    108,738    0.56
+test=ring_reset      fail    41,646     0.21
+test=both_resets     pass    84,733     0.40
+test=config_update   pass    122,380    0.61
+test=malformed       pass    130,937    0.65
+test=flat            pass    58,513     0.30     latency_cycles 9832
+test=large_small     pass    245,719    1.21     latency_cycles 40773
+test=wide            pass    230,918    1.19     latency_cycles 23511
+===================  ======  =========  =======  ============================
+
+``test=ring_reset`` fails at its first ring access in the first ring cycle
+after ``ring_rst_n`` rises: the chain read back is the default word shifted
+up by two bits, so the first two shift cycles were lost, where section
+Minimum lengths of the port interface document allows the access at the
+first ``ring_clk`` edge. With that access started at the third edge instead,
+the rest of the run passes, and the new configuration was committed at 2 of
+the 28 reset steps across a transfer.
+
+Every run also passed against a behavioural stand-in of the ports, on which
+planted faults were each caught: a beat taken during reset, a changed result
+word, a wrong ``pictures_done``, a lost first ring access, ``res_valid``
+withdrawn before its word was taken, a wrong TRAILER count, and a spurious
+update of defaults after a ring reset. On the RTL, a changed line of
+``results.hex`` was reported with its word index, line, and expected and
+received words.
