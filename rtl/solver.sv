@@ -440,7 +440,11 @@ module solver (
           end
         end
         T_CHROMA_J: begin
-          chroma_negative[region[0]] <= chroma_total < 0;
+          if (region[0]) begin
+            chroma_negative[1] <= chroma_total < 0;
+          end else begin
+            chroma_negative[0] <= chroma_total < 0;
+          end
           region <= region + 5'd1;
           if (region[0]) begin
             state <= T_INIT;
@@ -476,8 +480,12 @@ module solver (
         T_MERGE: begin
           step <= step + 4'd1;
           if (step == 4'd3) begin
-            starts[merge_right] <= 1'b0;
-            group_count              <= group_count - 5'd1;
+            for (int r = 0; r < 16; r++) begin
+              if (merge_right == 4'(r)) begin
+                starts[r] <= 1'b0;
+              end
+            end
+            group_count <= group_count - 5'd1;
           end
           if (step == 4'd4) begin
             compare_pending <= 1'b1;

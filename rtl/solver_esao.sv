@@ -387,7 +387,11 @@ module solver_esao (
     if (class_start) begin
       class_offsets <= '0;
     end else if (offset_write) begin
-      class_offsets[4*slot +: 4] <= offset;
+      for (int band = 0; band < 16; band++) begin
+        if (slot == 4'(band)) begin
+          class_offsets[4*band +: 4] <= offset;
+        end
+      end
     end
   end
 
@@ -533,9 +537,13 @@ module solver_esao (
     end else if (survey_start) begin
       survey_done <= 1'b0;
     end else if (result_write) begin
-      survey_log2[3*result_component +: 3] <= best_level;
-      survey_done                          <= result_component == 2'd2;
-      survey_negative[result_component]    <= best_total < 0;
+      survey_done <= result_component == 2'd2;
+      for (int c = 0; c < 3; c++) begin
+        if (result_component == 2'(c)) begin
+          survey_log2[3*c +: 3] <= best_level;
+          survey_negative[c]    <= best_total < 0;
+        end
+      end
     end
   end
 

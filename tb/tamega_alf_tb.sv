@@ -21,6 +21,7 @@ module tamega_alf_tb;
   localparam int          CORE_HOLD_EDGE    = 5;
   localparam int          RING_HOLD_EDGE    = 5;
   localparam int          RING_FIRST_EDGE   = 4;
+  localparam logic [15:0] START_TAG         = 16'h0001;
   localparam int          ESAO_CLEAR_CYCLES = 204;
   localparam longint      STALL_CYCLES      = 200000;
   localparam longint      RUN_CYCLES        = 60000000;
@@ -978,11 +979,11 @@ module tamega_alf_tb;
       for (int i = 0; i < picture_beats(k); i++) begin
         tag           = beat_mem[beat_first[k] + i][95:80];
         begin_picture = 1'b0;
-        if (state == PICTURE && tag[0]) begin
+        if (state == PICTURE && tag == START_TAG) begin
           tag_errors++;
           messages++;
           begin_picture = 1'b1;
-        end else if (state != PICTURE && tag[0]) begin
+        end else if (state != PICTURE && tag == START_TAG) begin
           begin_picture = 1'b1;
         end else if (state == BETWEEN) begin
           tag_errors++;
