@@ -1,0 +1,185 @@
+# ============================================================================
+# flow.mk  Synthesis and layout of tamega_alf through placement
+# ============================================================================
+
+DESIGN_TOP        ?= tamega_alf
+DESIGN_PARAMETERS ?= L=18
+DESIGN_SOURCES    ?= $(shell python3 flow/scripts/rtl_files.py)
+
+PLATFORM_DIR      ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+THREADS           ?= 8
+
+BUILD             ?= build/flow
+SYNTH_DIR         ?= $(BUILD)/synth
+RESULTS_DIR       ?= $(BUILD)/layout
+REPORTS_DIR       ?= $(BUILD)/reports
+LOG_DIR           ?= $(BUILD)/logs
+
+SDC_FUNC          ?= constraints/func.sdc
+SDC_SHIFT         ?= constraints/shift.sdc
+SDC_COMMON        ?= constraints/tamega_alf.sdc
+
+NETLIST           ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+export DESIGN_TOP DESIGN_PARAMETERS PLATFORM_DIR THREADS SYNTH_DIR RESULTS_DIR REPORTS_DIR
+export NETLIST PNR_HOOK PNR_REPORT_HOOK
+export FLOW_DIR  = flow
+export SDC_FILE  = $(SDC_FUNC)
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+
+# Floorplan: utilization of the scan netlist and macros, core inset
+export CORE_UTILIZATION ?= 54
+export CORE_MARGIN      ?= 1.08
+export CORE_SIZE        ?=
+
+# Macros: soft halo, narrowest useful gap to the core edge, row keep-out
+export MACRO_HALO       ?= 2.0
+export MACRO_EDGE_GAP   ?= 10.0
+export MACRO_ROW_HALO   ?= 1.0
+
+# Pins
+export PIN_ORDER        ?= flow/pin_order.txt
+
+# Global placement
+export PLACE_DENSITY    ?= 0.60
+export CELL_PAD         ?= 0
+
+# Timing repair
+export SETUP_MARGIN     ?= 0
+
+# Checks
+UTIL_TOLERANCE          ?= 1.5
+PLACED_UTIL_TOLERANCE   ?= 4.0
+CI_STAGE                ?= 3_1_global_place
+PLACED_STAGE            ?= 3_4_repair_timing
+PICTURE                 ?= $(REPORTS_DIR)/placed.png
+SIGNOFF_CONFIG          ?= signoff/tamega_alf.toml
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(NETLIST): $(DESIGN_SOURCES) $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_SCRIPT)
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	DESIGN_SOURCES="$(DESIGN_SOURCES)" SYNTH_SDC=$(SDC_FUNC) \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(LOG_DIR)/1_synth.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/1_synth.log; exit 1)
+	grep -h "FLOW-040\|FLOW-046\|FLOW-042" $(LOG_DIR)/1_synth.log || true
+	python3 flow/scripts/cells_by_unit.py --platform $(PLATFORM_DIR) $(NETLIST) \
+	  | tee $(REPORTS_DIR)/synth_cells_by_unit.rpt
+
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# stage NAME SCRIPT INPUTS: each stage reads the checkpoint of the one before
+# and writes its own .odb and .def.
+define stage
+$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl flow/load.tcl $(SDC_FUNC) $(SDC_COMMON) $(3)
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	$(if $(filter %.odb,$(3)),STAGE_INPUT=$(filter %.odb,$(3))) \
+	  $(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,2_1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call stage,2_2_macros,macro_place,$(RESULTS_DIR)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_taps,tapcell,$(RESULTS_DIR)/2_2_macros.odb))
+$(eval $(call stage,2_4_pdn,pdn,$(RESULTS_DIR)/2_3_taps.odb))
+$(eval $(call stage,2_5_pins,pin_place,$(RESULTS_DIR)/2_4_pdn.odb $(PIN_ORDER)))
+$(eval $(call stage,2_6_scan,scan_swap,$(RESULTS_DIR)/2_5_pins.odb))
+$(eval $(call stage,3_1_global_place,global_place,$(RESULTS_DIR)/2_6_scan.odb))
+$(eval $(call stage,3_2_repair_design,repair_design,$(RESULTS_DIR)/3_1_global_place.odb))
+$(eval $(call stage,3_3_detail_place,detail_place,$(RESULTS_DIR)/3_2_repair_design.odb))
+$(eval $(call stage,3_4_repair_timing,repair_timing,$(RESULTS_DIR)/3_3_detail_place.odb))
+
+# Reports, the design checks in both modes and the netlist of any stage
+$(REPORTS_DIR)/%.checked: $(RESULTS_DIR)/%.odb flow/check_design.tcl flow/report_place.tcl
+	STAGE_INPUT=$< STAGE_NAME=$* $(PNR) flow/report_place.tcl > $(LOG_DIR)/$*_report.log 2>&1 \
+	  || (tail -30 $(LOG_DIR)/$*_report.log; exit 1)
+	grep -h "^PLACED" $(LOG_DIR)/$*_report.log
+	STAGE_INPUT=$< $(PNR) flow/check_design.tcl > $(LOG_DIR)/$*_check.log 2>&1 \
+	  || (grep "CHECK\|Error" $(LOG_DIR)/$*_check.log; exit 1)
+	grep -h "^CHECK" $(LOG_DIR)/$*_check.log
+	STAGE_INPUT=$< SDC_FILE=$(SDC_SHIFT) $(PNR) flow/check_design.tcl > $(LOG_DIR)/$*_check_shift.log 2>&1 \
+	  || (grep "CHECK\|Error" $(LOG_DIR)/$*_check_shift.log; exit 1)
+	grep -h "^CHECK" $(LOG_DIR)/$*_check_shift.log
+	touch $@
+
+# A stage writes its DEF beside its database.
+$(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb
+	@test -f $@
+
+floorplan: $(RESULTS_DIR)/2_6_scan.odb
+place: $(REPORTS_DIR)/$(PLACED_STAGE).checked
+
+# ----------------------------------------------------------------------------
+# Checks of the floorplan and placement
+# ----------------------------------------------------------------------------
+
+CHECK_DEF ?= $(RESULTS_DIR)/$(PLACED_STAGE).def
+
+check-floorplan: $(CHECK_DEF)
+	python3 flow/scripts/check_floorplan.py --platform $(PLATFORM_DIR) --pin-order $(PIN_ORDER) \
+	  --flow-dir flow --core-margin $(CORE_MARGIN) --utilization $(CORE_UTILIZATION) \
+	  --tolerance $(PLACED_UTIL_TOLERANCE) --halo $(MACRO_HALO) $(CHECK_DEF)
+
+vt-mix: $(CHECK_DEF)
+	python3 flow/scripts/vt_mix.py $(CHECK_DEF)
+
+utilization: $(RESULTS_DIR)/2_6_scan.def
+	python3 flow/scripts/utilization.py --platform $(PLATFORM_DIR) --target $(CORE_UTILIZATION) \
+	  --tolerance $(UTIL_TOLERANCE) --core-margin $(CORE_MARGIN) $(RESULTS_DIR)/2_6_scan.def
+
+picture: $(CHECK_DEF)
+	@mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECK_DEF) PICTURE_PNG=$(PICTURE) \
+	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/picture.log; exit 1)
+	@echo "wrote $(PICTURE) from $(CHECK_DEF)"
+
+# A row of runs/runs.csv for the placed stage: make record RUN=name NETLIST_NOTE=text
+RUN          ?=
+NETLIST_NOTE ?= rtl
+
+record: $(REPORTS_DIR)/$(PLACED_STAGE).checked
+	@test -n "$(RUN)" || (echo "record: give RUN=name"; exit 1)
+	python3 flow/scripts/utilization.py --platform $(PLATFORM_DIR) --target $(CORE_UTILIZATION) \
+	  --core-margin $(CORE_MARGIN) $(RESULTS_DIR)/$(PLACED_STAGE).def > $(REPORTS_DIR)/$(PLACED_STAGE)_utilization.rpt
+	python3 flow/scripts/record_run.py --run $(RUN) --netlist "$(NETLIST_NOTE)" --stage $(PLACED_STAGE) \
+	  --reports $(REPORTS_DIR) --logs $(LOG_DIR) --utilization $(REPORTS_DIR)/$(PLACED_STAGE)_utilization.rpt \
+	  --table runs/runs.csv
+	$(MAKE) picture PICTURE=$(CURDIR)/runs/$(RUN).png
+
+# ----------------------------------------------------------------------------
+# Equivalence and early sign-off
+# ----------------------------------------------------------------------------
+
+EQUIV_STAGE ?= $(PLACED_STAGE)
+
+equivalence: $(REPORTS_DIR)/$(EQUIV_STAGE).checked
+	$(EQUIV_JOB) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
+	  --netlist $(RESULTS_DIR)/$(EQUIV_STAGE).v --stages $(SYNTH_DIR)/stages \
+	  --work $(BUILD)/equivalence --threads $(THREADS) \
+	  $(addprefix --parameter ,$(DESIGN_PARAMETERS)) $(DESIGN_SOURCES)
+
+early: $(CHECK_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF)
+
+# ----------------------------------------------------------------------------
+# Continuous integration through global placement
+# ----------------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) $(REPORTS_DIR)/$(CI_STAGE).checked
+	$(MAKE) utilization
+	$(MAKE) check-floorplan vt-mix CHECK_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
+	$(MAKE) equivalence EQUIV_STAGE=$(CI_STAGE)
+	$(MAKE) early CHECK_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
+
+.PHONY: synth floorplan place check-floorplan vt-mix utilization picture record equivalence early ci-flow
