@@ -90,7 +90,7 @@ folded band of each class costs
 
     n * offset^2 - 2 * offset * e + lambda * bits(offset)
 
-where bits(0) = 1 and bits(v) = |v| + 2 otherwise. J(N) is the sum over the
+where bits(0) = 1 and bits(v) = abs(v) + 2 otherwise. J(N) is the sum over the
 17 classes and N bands plus 3 * lambda. The chosen N is the one with the
 least J(N); a tie goes to the smaller N. ESAO is on for the component when its
 enable is 1 and the least J(N) is negative.
@@ -138,7 +138,7 @@ content, whose statistics are not mean-removed, stay above it.
    bits.
 3. For i = 8 down to 0: c_i = sat32(y_i - ((sum over k > i of L_ki * c_k) >> 24)),
    with 16 fraction bits.
-4. q_i = sign(c_i) * ((|c_i| + 512) >> 10), the coefficient in 1/64 rounded
+4. q_i = sign(c_i) * ((abs(c_i) + 512) >> 10), the coefficient in 1/64 rounded
    half away from zero.
 5. q_0 to q_7 are clipped to -64 .. 63, and q_8 = 64 - 2 * (q_0 + ... + q_7).
 
@@ -148,6 +148,8 @@ The identity filter is q_0 to q_7 = 0 and q_8 = 64.
 --------------
 
 For a fit with coefficients q on its normalized statistic:
+
+::
 
     E(q)  = sum over i of q_i^2 * A_ii + 2 * sum over i < j of q_i * q_j * A_ij
             - 128 * sum over i of q_i * b_i

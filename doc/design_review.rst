@@ -1,0 +1,173 @@
+.. ============================================================================
+.. design_review.rst  Findings of the plan reviews and their cover
+.. ============================================================================
+
+=========================
+Tamega-ALF design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed twice before the RTL, by reading it against the
+requirements and working concrete cases through it. The table below lists
+every finding with its failing case, its severity, the fix taken (or the
+reason for none) and the testbench run, assertion or flow run that covers it.
+Testbench runs are named by their plusargs (section Verification of the
+specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The ESAO unit read its neighbourhood from the window, which steps
+       faster than one centre per period. Two adjacent centres of one class
+       left one cycle apart, so the second read missed the first write, and
+       the single port saw two accesses in one cycle.
+     - serious
+     - The window computes class, band and error and sends them in the tap
+       FIFO entry. The lanes and the ESAO unit pop it together, one entry per
+       sample period.
+     - runs ``test=workload`` and ``test=flat`` (every ESAO decision and
+       offset against the model); assertion of one access per ESAO memory
+       per cycle in the ESAO unit
+   * - 2
+     - The centre coefficient overflowed a 7-bit field. The identity filter
+       (64) wrapped to -64, and c8 spans -944 to 1088.
+     - serious
+     - c0 to c7 are clipped to -64 .. 63 and c8 is derived after the clip, in
+       a 12-bit field.
+     - run ``test=flat`` (all 1023, all 0: identity filters); model test of
+       the clip-then-derive order
+   * - 3
+     - Classes not written in a picture kept the sums of an earlier picture or
+       of power-up, and the solver fitted and merged them.
+     - serious
+     - The fold unit keeps an 18-bit written-class vector, and unwritten
+       classes read as zero.
+     - runs ``test=large_small`` and ``test=one_ctu`` (from a random start)
+   * - 4
+     - The tag could not mark a picture start, so after ``rst_n`` alone the
+       block stayed out of step with the source for every later picture.
+     - serious
+     - Tag bits 80 and 81 are picture-start and picture-end flags. After a
+       reset or a tag error, beats are discarded until a start beat.
+     - runs ``test=core_reset`` (next whole picture checked) and
+       ``test=malformed``
+   * - 5
+     - The toggle handshake delivered defaults after a ring reset alone, and
+       missed the reload after ``rst_n`` following an even number of updates.
+     - serious
+     - Four-phase request and acknowledge, request reset to 0, a reload
+       request after ``rst_n``, and minimum reset lengths that cover the
+       round trip.
+     - runs ``test=ring_reset``, ``test=core_reset`` and
+       ``test=both_resets`` (after one and after two updates, and in each
+       cycle of a transfer)
+   * - 6
+     - Port registers with a synchronous reset still completed a transfer at
+       the first edge after ``rst_n`` fell.
+     - serious
+     - Every result word carries a type field. ``smp_ready`` and
+       ``res_valid`` are driven low from flip-flops before the logic behind
+       them is reset (finding 14 replaces the asynchronous gating).
+     - testbench assertion that no handshake completes while the logic
+       behind a port is in reset; run ``test=core_reset`` at every offset
+       of a result message
+   * - 7
+     - The logic budget assumed an SLVT flop. An RVT SDFHx1 at SS leaves
+       about 680 ps, not 730 ps.
+     - serious
+     - Budget restated; LVT flops on the binding paths (about 715 ps).
+     - placed timing at SS in the runs record
+   * - 8
+     - RVT at 30% or more failed with only flops and clock cells in RVT.
+     - serious
+     - Non-critical logic starts in RVT, and the Vt mix is measured at every
+       placement in CI.
+     - Vt-mix script in CI, seen to fail on a bad input
+   * - 9
+     - Soft blockages on every macro channel pushed the fold and ESAO logic
+       into a crowded middle band.
+     - serious
+     - Blockages only on macro halos and narrow edge channels.
+     - placement picture and utilization in the runs record; floorplan check
+       in CI
+   * - 10
+     - L = 27 was allowed but not carried through to the ESAO schedule and
+       the throughput goal.
+     - serious if L = 27
+     - L is decided at the first synthesis and carried through the
+       schedules and the goal.
+     - the lane count decision in the specification; ``FIGURE
+       cycles_per_ksample`` of run ``test=workload``
+   * - 11
+     - The ALF budget of 60,000 cycles was not derived, and re-solving every
+       pair at every merge costs about 60,700 cycles.
+     - minor
+     - Pair costs are cached and the cycle count is derived from the
+       solver's cycle model.
+     - ``FIGURE latency_cycles`` of run ``test=workload`` against 100,000
+   * - 12
+     - The cell ceiling lets synthesis reach 150,000 cells.
+     - minor
+     - None in the limits. L is chosen nearest 50,000 cells and the planned
+       size corrected instead of padding or cutting.
+     - cell count by unit in the first synthesis record
+   * - 13
+     - A ``ring_*`` port pattern also matched ``ring_clk`` and ``ring_rst_n``.
+     - minor
+     - The ring data ports are listed by name in the limits.
+     - ``signoff run --early`` in CI
+   * - 14
+     - Gating ``smp_ready`` and ``res_valid`` with the asynchronously
+       asserted reset changed them at any phase of clk, inside the
+       neighbours' setup window, from a path that no budget covers.
+     - serious
+     - ``rst_n`` is synchronized on both edges. The port registers drive
+       both outputs low one cycle before the logic behind them is reset, and
+       no asynchronous gating remains.
+     - run ``test=core_reset``; the flow's check that no path from ``rst_n``
+       reaches ``smp_ready`` or ``res_valid`` without a register
+   * - 15
+     - A ring reset during a transfer made the request copy a stale
+       acknowledge, so the acknowledge circulated and loaded defaults into
+       the core for as long as the reset lasted.
+     - serious
+     - The request is reset to 0, the core sees the ring reset through its
+       own synchronizer, and it commits a capture two cycles later only if no
+       ring reset was seen.
+     - run ``test=ring_reset`` (reset in each phase of a transfer, the next
+       picture checked against the old configuration)
+   * - 16
+     - A ``ring_update`` while the shadow was held for a reload was either
+       lost or mixed two configurations.
+     - serious
+     - ``ring_update`` always writes the shadow. Transfers leave from a
+       separate register loaded while the handshake is idle, and a pending
+       flag starts the next transfer.
+     - run ``test=config_update`` (second update during a transfer, the
+       core ends with it complete) and ``test=both_resets``
+   * - 17
+     - An out-of-place start beat was both the tag error and the point of
+       realignment, and the plan left open whether it was dropped or used
+       with stale ESAO sums.
+     - serious
+     - The beat ends the old picture and starts the new one. It is held
+       until the invalid result has been sent and the ESAO entries cleared.
+     - run ``test=malformed`` (the next picture checked against the model)
+
+2 Checked and found sound
+=========================
+
+The accumulator and statistic widths (34, 45, 23 and 34 bits) at the largest
+picture, the memory fill (486 and 408 of 512 words), the macro area
+(6,701 um2), the north-edge pin capacity on M5 and M7, the throughput of 375
+against 311 Msamples/s, the ESAO schedule at L = 18, the SRAM timing and the
+port budgets were worked through and held.

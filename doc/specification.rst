@@ -1,0 +1,252 @@
+.. ============================================================================
+.. specification.rst  Tamega-ALF block specification
+.. ============================================================================
+
+==============================
+Tamega-ALF block specification
+==============================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+Tamega-ALF estimates the AVS3 adaptive loop filter (ALF) and enhanced sample
+offset (ESAO) parameters of one 2160p25 4:2:0 10-bit program. The in-loop
+filter partition streams each CTU as deblocked and original samples with a
+three-sample margin. The block gathers the ALF correlation statistics and the
+ESAO class statistics during the picture. At picture end a solver fits the
+filters, chooses the filter and band counts, and sends the parameters on a
+64-bit result stream.
+
+The block is one flat ASAP7 hard macro, ``tamega_alf``, with a core clock of
+1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C) and seven SRAM macros.
+The ports, beat and word formats, the ring register map and the reset
+behaviour are given in the document Tamega-ALF port interface. The integer
+rules behind every result are given in the document Tamega-ALF statistics and
+solver rules.
+
+The main figures are listed below.
+
+=====================================  ======================================
+Figure                                 Value
+=====================================  ======================================
+Core clock                             1.125 GHz (889 ps), SS, 0.63 V, 100 C
+Ring clock                             200 MHz, asynchronous to the core
+Lane count L                           18
+Sample period                          3 cycles (54 / L)
+Throughput                             375 Msamples/s
+Needed for 2160p25 4:2:0               311 Msamples/s
+Result latency                         under 100,000 cycles after a picture
+Picture sizes                          8 to 3840 by 8 to 2160, multiples of 8
+SRAM macros                            7 (6,701 um2)
+=====================================  ======================================
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has two clocks that are asynchronous to each other. Their periods
+in the two sign-off modes are listed below.
+
+==========  ===========  ==========  ========================================
+Clock       Functional   Scan shift  Domain
+==========  ===========  ==========  ========================================
+clk         0.889 ns     10 ns       datapath, memories, solver, port logic
+ring_clk    5.0 ns       10 ns       register ring, shadow, transfer register
+==========  ===========  ==========  ========================================
+
+Every register group with an enable is clocked through an integrated clock
+gate (ICGx1) whose test enable is ``scan_en``. A gate's enable is forced to 1
+while its domain is in reset, so every gated register sees the reset. The
+SRAMs are clocked from the register tree of ``clk``.
+
+Resets
+------
+
+Each clock has its own active-low reset. ``rst_n`` is synchronized to ``clk``
+on both edges by two flip-flops, and ``ring_rst_n`` to ``ring_clk`` likewise.
+The synchronized core reset first drives the port registers of ``smp_ready``
+and ``res_valid`` to 0, and one cycle later resets the rest of the core.
+Every flip-flop behind the synchronizers uses a synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous one. The behaviour of each reset
+alone and the minimum lengths are given in section Resets of the port
+interface document.
+
+Modes
+-----
+
+The two sign-off modes are ``func`` (``scan_en`` at 0) and ``shift``
+(``scan_en`` at 1, both clocks at 100 MHz). Every port budget names its mode.
+
+Data flow
+=========
+
+The data flow runs from the north edge to the south and back to the north.
+The units are listed below.
+
+==========  ============  ====================================================
+Instance    Module        Function
+==========  ============  ====================================================
+u_smp_if    smp_if        port registers, skid buffer, tag check, picture
+                          control
+u_win       win           line buffer, 7x7 window, nine tap values, ESAO
+                          class, band and error, tap FIFO
+u_seq       lane_seq      sample period, operand registers per lane row,
+                          lane and fold control
+u_lane[n]   lane          operand select, 11x11 multiplier, three 34-bit
+                          accumulators
+u_fold      fold          fold buffer, fold engine, correlation memories,
+                          written-class vector
+u_esao      esao          read, add and write of ESAO entries, clear pass
+u_solver    solver        ESAO decisions, LDL^T fits, region merging,
+                          result message
+u_res_if    res_if        long-haul register, output register, skid buffer
+u_ring      ring          register ring, shadow, status
+u_cfg_sync  cfg_sync      ring-to-core and core-to-ring transfers
+==========  ============  ====================================================
+
+Each centre gives 54 products. Lane n computes terms 3n to 3n+2, one product
+a cycle, so a centre takes three cycles at L = 18. The lanes and the ESAO
+unit take one tap FIFO entry each sample period. At a frame's last centre the
+lanes' totals are captured for the fold engine, which adds them into the
+frame's class while the next frame is accumulated.
+
+.. include:: spec/window.rst
+
+.. include:: spec/statistics.rst
+
+.. include:: spec/solver.rst
+
+Memories
+========
+
+The seven macros are the requirements' sizes and the platform's views. They
+are listed below.
+
+=================  ===============  ===============  =========================
+Instance           Macro            Words used       Contents
+=================  ===============  ===============  =========================
+u_win_buf0, 1      fakeram7_128x64  120 of 128 each  14 row slots and 6
+                                                     original-sample slots
+u_corr_mem0, 1     fakeram_256x128  252 and 234      18 classes of 54 terms,
+                                                     two terms a word
+u_esao_mem0, 1     fakeram_256x128  204 each         816 ESAO entries, two a
+                                                     word
+u_solve_mem        fakeram7_128x64  see Solver       statistics and factors of
+                                                     the fit in progress
+=================  ===============  ===============  =========================
+
+Every macro is single-port, with 218 ps from clock to output and 50 ps of
+setup and hold, and has only a typical Liberty view. Its timing therefore
+takes a 10% derate, and every figure that rests on it is an estimate. The
+pins are on the left edge on M4. fakeram7_128x64 ships no model, so the
+project's own simulation models of both macros are used (a read returns the
+word before a write to the same address).
+
+Sizing and lane count
+=====================
+
+The lane count was decided at the first synthesis at L = 18 (run place-01
+in the run records). The count by unit is given below.
+
+==============  ======  =======  ======  =========
+Unit            Copies  Cells    Flops   Area um2
+==============  ======  =======  ======  =========
+u_solver        1       25,632   3,903   3,449.8
+u_lane          18      18,710   3,222   2,687.8
+u_win           1       5,776    2,719   1,101.1
+u_fold          1       5,057    2,385   989.2
+top level       1       2,482    0       125.0
+u_smp_if        1       1,583    676     283.4
+u_esao          1       930      300     156.4
+u_seq           1       752      558     175.0
+u_res_if        1       539      211     84.7
+u_cfg_sync      1       463      236     81.7
+u_ring          1       270      156     57.3
+reset stages    2       11       8       2.5
+total                   62,205   14,374  9,194
+==============  ======  =======  ======  =========
+
+One lane is about 1,039 cells, so L = 27 would give about 71,600 cells. L = 18
+lands nearer the estimate of 50,000 cells and is kept, with a sample period
+of 3 cycles and a throughput goal of 3000 cycles per 1000 picture samples.
+The block is 24% above the estimate, mainly because the solver holds 41% of
+the cells. The planned size is therefore corrected to about 62,000 cells and
+10,200 um2 of scan cells. No function was added or removed to move the count.
+
+Timing
+======
+
+At 889 ps, less 27 ps of setup uncertainty and 5% OCV, the budgets between
+flip-flops at SS are given below.
+
+===================================  ===========  =========  ===============
+Launch and capture                   Clock to Q   Setup      Logic left
+===================================  ===========  =========  ===============
+RVT scan flip-flop (SDFHx1)          97 ps        36 ps      about 680 ps
+LVT scan flip-flop                   73 ps        24 ps      about 715 ps
+SRAM output to flip-flop             240 ps       36 ps      about 550 ps
+===================================  ===========  =========  ===============
+
+Every port is registered at the port. The binding paths are the lane
+multipliers and accumulator loops, the ESAO read-add-write, the SRAM
+outputs, the tap-value registers of each lane row and the stages of the
+solver's 32x32 multiplier. Synthesis starts in RVT and uses LVT and SLVT
+where the paths need them. The Vt mix is held to at most 35% SLVT and at
+least 30% RVT of the cells, and is measured at every placement.
+
+The port budgets count from the mean clock arrival at the port registers:
+360 ps of input delay on the sample bus and on ``res_ready``, 400 ps of
+output delay on ``smp_ready`` and the result stream, and 2.5 ns on the ring
+ports against ``ring_clk``. The two resets and the two crossings of the
+configuration handshake are bounded by a maximum delay of one period of the
+capturing clock, with no hold check, because their synchronizers take them.
+
+Floorplan
+=========
+
+The outline is sized from the scan netlist's cell area and the macros at
+54% utilization, with a 3:2 aspect and the long side north. The figures of
+the current floorplan (run place-02) are given below.
+
+============================  =========================================
+Figure                        Value
+============================  =========================================
+Scan cell area                10,242 um2
+Macro area                    6,701 um2
+Core                          217.08 x 144.72 um
+Die                           219.24 x 146.88 um
+Utilization at floorplan      54.3%
+============================  =========================================
+
+The layout follows the data flow. The sample bus pins, the window logic and
+the two line buffers sit at the north edge, with the result stream pins and
+the result interface to the east. The lanes form the middle band under the
+window. The correlation memories with the fold engine between them lie in
+the south-west, the solver and its working store in the south centre, and
+the ESAO memories with the ESAO unit between them in the south-east, all
+flush with the south edge. The ring, clock, reset and scan pins are on the
+west edge. Soft placement blockages cover the macro halos and the narrow
+channels along the die edge, never the channels of the fold and ESAO units.
+The pins of the two wide interfaces are on M5 and M7 in the order of the
+pin-order file, which is frozen with the outline. Signals route on M1 to
+M7. The power grid has M1 and M2 rails, M5 and M6 stripes, M7 straps that
+join M6 to M8, and an M8 and M9 mesh, with the supply pins on M9. For the
+drop analysis the block is fed at points on its M9 straps on a 50 um grid,
+an assumption until integration gives the SoC's bump map.
+
+Test
+====
+
+The design has full scan in 16 chains. Chains 0 to 14 hold the ``clk``
+registers, balanced to within 10%, and chain 15 holds the ``ring_clk``
+registers, so no chain crosses clocks. No chain ends on a synchronizer's
+first stage. Flip-flops are swapped for SDFH cells after the floorplan and
+stitched by location after the first global placement. Every clock gate has
+its test enable on ``scan_en``.
+
+.. include:: spec/verification.rst
