@@ -144,6 +144,32 @@ if {![llength $exception_record::found]} {
 }
 
 # ----------------------------------------------------------------------------
+# Registered outputs
+# ----------------------------------------------------------------------------
+
+# Every output must leave a flip-flop. A path from a data or reset input
+# straight to an output, such as a reset gating smp_ready, changes the output
+# between clock edges, where no port budget covers it.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk ring_clk}} {
+    lappend data_inputs $port
+  }
+}
+with_output_to_variable through_paths {
+  report_checks -unconstrained -path_delay max -from $data_inputs -to [all_outputs] \
+    -format end -group_path_count 1000
+}
+set through_count 0
+foreach line [split $through_paths "\n"] {
+  if {[regexp {^(\S+) \(output\)} $line -> port]} {
+    lappend failures "output $port has a path from an input that no register breaks"
+    incr through_count
+  }
+}
+puts "CHECK $through_count outputs reached from inputs without a register"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
