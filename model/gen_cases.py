@@ -209,6 +209,8 @@ STYLE_D = Style(mean=300, base=220.0, texture=70.0, noise=5.0, kernels=("vertica
                 residuals=(11.0, 6.0, 13.0), band_bias=(3, 3, 1, 1, -1, -1, -3, -3) * 2)
 STYLE_E = Style(mean=300, base=120.0, texture=70.0, noise=5.0, kernels=("vertical", "mild", "box"),
                 residuals=(11.0, 12.0, 13.0), unsharp=(0.0, 6.0, 0.0), band_bias=(3, 3, 1, 1, -1, -1, -3, -3) * 2)
+STYLE_F = Style(mean=24, base=6.0, texture=3.0, noise=1.0, kernels=("box", "horizontal"), step=1,
+                residuals=(1.5,))
 
 
 def case_workload():
@@ -299,17 +301,60 @@ def case_lambda_off():
     return case
 
 
+def case_malformed_rows():
+    case = Case("malformed_rows")
+
+    # wrong row field on the first beat of a Y row, the rest discarded
+    word = tm.encode_config(64, 64, 40, 20, 7, 7)
+    case.configs.append(word)
+    beats = picture_beats(random.Random(1101), word, STYLE_A)
+    broken = 20 * 18
+    beats[broken] = with_row(beats[broken], 21)
+    case.beats += beats
+
+    # good picture
+    case.picture(random.Random(1102), tm.encode_config(64, 64, 40, 20, 7, 7), STYLE_C)
+
+    # picture cut off by the next picture's start beat where a Cb row begins
+    word = tm.encode_config(64, 64, 40, 20, 5, 3)
+    case.configs.append(word)
+    beats = picture_beats(random.Random(1103), word, STYLE_B)
+    case.beats += beats[:70 * 18 + 12 * 10]
+    case.picture(random.Random(1104), tm.encode_config(64, 64, 24, 12, 7, 7), STYLE_D)
+    return case
+
+
+def case_edge_widths():
+    case = Case("edge_widths")
+    case.picture(random.Random(1201), tm.encode_config(88, 8, 32, 16, 7, 7), STYLE_A)
+    case.picture(random.Random(1202), tm.encode_config(296, 8, 32, 16, 7, 7), STYLE_B)
+    case.picture(random.Random(1203), tm.encode_config(16, 520, 32, 16, 7, 7), STYLE_C)
+    case.picture(random.Random(1204), tm.encode_config(48, 8, 8, 4, 7, 7), STYLE_D)
+    case.picture(random.Random(1205), tm.encode_config(56, 8, 8, 4, 7, 7), STYLE_E)
+    case.picture(random.Random(1206), tm.encode_config(200, 136, 24, 12, 7, 7), STYLE_A)
+    return case
+
+
+def case_dark_ctu():
+    case = Case("dark_ctu")
+    case.picture(random.Random(1115), tm.encode_config(8, 8, 2, 1, 7, 7), STYLE_F)
+    return case
+
+
 CASES = {
-    "workload":      case_workload,
-    "one_ctu":       case_one_ctu,
-    "edge_ctus":     case_edge_ctus,
-    "flat_max":      case_flat_max,
-    "flat_zero":     case_flat_zero,
-    "large_small":   case_large_small,
-    "malformed":     case_malformed,
-    "config_update": case_config_update,
-    "wide_3840":     case_wide_3840,
-    "lambda_off":    case_lambda_off,
+    "workload":       case_workload,
+    "one_ctu":        case_one_ctu,
+    "edge_ctus":      case_edge_ctus,
+    "flat_max":       case_flat_max,
+    "flat_zero":      case_flat_zero,
+    "large_small":    case_large_small,
+    "malformed":      case_malformed,
+    "config_update":  case_config_update,
+    "wide_3840":      case_wide_3840,
+    "lambda_off":     case_lambda_off,
+    "malformed_rows": case_malformed_rows,
+    "edge_widths":    case_edge_widths,
+    "dark_ctu":       case_dark_ctu,
 }
 
 # ----------------------------------------------------------------------------

@@ -35,6 +35,9 @@ module tamega_alf_tb;
   localparam int          SINK_HOLD         = 2;
   localparam int          SINK_LIMIT        = 3;
   localparam int          SINK_BURSTS       = 4;
+  localparam int          SINK_SLOW         = 5;
+  localparam int          SLOW_SINK_PERIOD  = 512;
+  localparam int          HOLD_CYCLES       = 20000;
 
   // --------------------------------------------------------------------------
   // Ports of the design
@@ -575,6 +578,7 @@ module tamega_alf_tb;
       SINK_RANDOM: next_ready = random_percent(sink_percent);
       SINK_HOLD:   next_ready = 1'b0;
       SINK_LIMIT:  next_ready = words_accepted < longint'(sink_limit);
+      SINK_SLOW:   next_ready = cycle % SLOW_SINK_PERIOD == 0;
       default: begin
         if (sink_hold > 0) begin
           sink_hold--;
@@ -949,6 +953,22 @@ module tamega_alf_tb;
     start_from_reset();
     sink_mode = SINK_BURSTS;
     run_cases(case_list == "" ? "edge_ctus" : case_list, 1'b1, 1'b1);
+
+    // A sink that takes one word in 512 cycles keeps the result path full, so every word waits
+    sink_mode = SINK_SLOW;
+    run_cases(case_list == "" ? "one_ctu" : case_list, 1'b1, 1'b1);
+
+    // The sink stops with two words of a message left in the result path. The next message
+    // then waits at its third word behind them, and once they are taken, at its fifth.
+    source_random = 1'b0;
+    sink_stop_after(picture_results(0) - 2);
+    send_picture(0, 0, 1'b0);
+    send_picture(0, 0, 1'b0);
+    repeat (HOLD_CYCLES) @(posedge clk);
+    sink_limit += 2;
+    repeat (HOLD_CYCLES) @(posedge clk);
+    sink_mode = SINK_ALWAYS;
+    wait_results();
     check_status_exact();
   endtask
 
@@ -1042,8 +1062,8 @@ module tamega_alf_tb;
     end
   endtask
 
-  // Malformed streams keep the numbering of the reference model
-  task automatic test_malformed();
+  // Malformed streams keep the numbering of the reference model, so each case starts from reset
+  task automatic malformed_case(input string name);
     int                      predicted_errors;
     int                      predicted_messages;
     logic [MAX_PICTURES-1:0] predicted_valid;
@@ -1051,7 +1071,7 @@ module tamega_alf_tb;
     logic [63:0]             word;
 
     start_from_reset();
-    load_case(case_list == "" ? "malformed" : case_list);
+    load_case(name);
     predict_tags(predicted_errors, predicted_messages, predicted_valid);
     message = 0;
     for (int i = 0; i < result_first[picture_count - 1] + picture_results(picture_count - 1); i++) begin
@@ -1075,6 +1095,19 @@ module tamega_alf_tb;
     wait_results();
     tag_errors_expected = predicted_errors;
     check_status_exact();
+  endtask
+
+  task automatic test_malformed();
+    string names;
+    int    start;
+    names = case_list == "" ? "malformed,malformed_rows" : case_list;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        malformed_case(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
   endtask
 
   // The sink takes offset more words of the next message, then stops; rst_n falls while the
@@ -1458,14 +1491,14 @@ module tamega_alf_tb;
     case (test_name)
       "workload":      test_workload();
       "one_ctu":       test_one_ctu();
-      "edge":          test_plain("edge_ctus");
+      "edge":          test_plain("edge_ctus,edge_widths");
       "backpressure":  test_backpressure();
       "core_reset":    test_core_reset();
       "ring_reset":    test_ring_reset();
       "both_resets":   test_both_resets();
       "config_update": test_config_update();
       "malformed":     test_malformed();
-      "flat":          test_plain("flat_max,flat_zero");
+      "flat":          test_plain("flat_max,flat_zero,dark_ctu");
       "large_small":   test_plain("large_small");
       "wide":          test_plain("wide_3840,lambda_off");
       default:         fail($sformatf("unknown test %s", test_name));

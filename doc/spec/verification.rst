@@ -30,8 +30,8 @@ Sample source      sends the beats of a picture with valid and ready, either
                    valid in every cycle or valid at random with 60% chance,
                    never withdrawing a beat before it is taken
 Result sink        takes result words with ``res_ready`` always 1, at random,
-                   in random bursts of up to 400 cycles low, or up to a given
-                   word of a message
+                   in random bursts of up to 400 cycles low, one word in 512
+                   cycles, or up to a given word of a message
 Ring host          shifts the 96-bit chain LSB first through ``ring_si`` with
                    ``ring_shift``, pulses ``ring_update``, and reads the old
                    chain back from ``ring_so`` during the same shift
@@ -169,13 +169,17 @@ cases. The runs are listed below.
        resets and one 8x8 picture.
      - review finding 3
    * - ``test=edge``
-     - edge_ctus
-     - Partial edge CTUs and 4-sample chroma frames.
-     - frame order, fold stall
+     - edge_ctus, edge_widths
+     - Partial edge CTUs and 4-sample chroma frames; edge CTUs 16, 24, 40,
+       48 and 56 wide, pictures of 2 and 5 CTU columns and of 9 CTU rows,
+       and CTUs in regions 6 and 7.
+     - frame order, fold stall, region map
    * - ``test=backpressure``
-     - edge_ctus
+     - edge_ctus, one_ctu
      - Random valid on the sample bus; random ready and holds of up to 400
-       cycles on the result stream.
+       cycles on the result stream; a sink that takes one word in 512 cycles;
+       a sink that stops with two words of a message left, so the next
+       message waits behind them.
      - flow control of both streams
    * - ``test=core_reset``
      - one_ctu
@@ -211,14 +215,17 @@ cases. The runs are listed below.
        word complete; a whole picture configured that way.
      - review finding 16
    * - ``test=malformed``
-     - malformed
+     - malformed, malformed_rows
      - Wrong tags, discarded beats, a stray beat between pictures and a
-       picture ended by the next start beat; exact tag error count.
+       picture ended by the next start beat; exact tag error count. Then,
+       from reset, a wrong tag and an early start beat each on the first beat
+       of a row, each followed by a whole picture.
      - review findings 4 and 17
    * - ``test=flat``
-     - flat_max, flat_zero
-     - Every sample 1023, then every sample 0.
-     - review finding 2
+     - flat_max, flat_zero, dark_ctu
+     - Every sample 1023, then every sample 0, then an 8x8 picture of dark
+       content with pivots D_i between 128 and 255.
+     - review finding 2, small pivots
    * - ``test=large_small``
      - large_small
      - A 192x192 picture, then a 64x64 picture with 15 regions empty.
@@ -264,6 +271,10 @@ core reset                      first four rising edges of ``rst_n`` low
                                 the edge at which the port registers load 0)
 Ring chain after a ring reset   the register map defaults in [63:0] and 0 in
                                 [95:64]
+First beat after ``rst_n``      no beat at the first 204 rising edges after
+                                ``rst_n`` rises; the design first raises
+                                ``smp_ready`` at edge 212, which is not
+                                checked
 Status delay                    64 ring cycles
 Reset falling during a          the old configuration is required only where
 transfer                        ``ring_rst_n`` falls before the ``ring_clk``
@@ -304,28 +315,23 @@ and the default seed. The results are listed below, with the simulated
 ===================  ======  =========  =======  ============================
 Run                  Result  Cycles     CPU (s)  Figures
 ===================  ======  =========  =======  ============================
-test=workload        pass    298,761    1.71     cycles_per_ksample 3000,
+test=workload        pass    298,761    2.40     cycles_per_ksample 3000,
                                                  latency_cycles 27908
-test=one_ctu         pass    18,788     0.16     latency_cycles 16433
-test=edge            pass    68,574     0.39     latency_cycles 22185
-test=backpressure    pass    69,959     0.49
-test=core_reset      pass    108,738    0.56
-test=ring_reset      fail    41,646     0.21
-test=both_resets     pass    84,733     0.40
-test=config_update   pass    122,380    0.61
-test=malformed       pass    130,937    0.65
-test=flat            pass    58,513     0.30     latency_cycles 9832
-test=large_small     pass    245,719    1.21     latency_cycles 40773
-test=wide            pass    230,918    1.19     latency_cycles 23511
+test=one_ctu         pass    18,799     0.12     latency_cycles 16433
+test=edge            pass    403,698    3.05     latency_cycles 46224
+test=backpressure    pass    185,645    1.75
+test=core_reset      pass    108,738    1.04
+test=ring_reset      pass    108,975    1.11
+test=both_resets     pass    84,733     0.70
+test=config_update   pass    122,380    0.71
+test=malformed       pass    226,077    1.21
+test=flat            pass    74,503     0.76     latency_cycles 14954
+test=large_small     pass    245,719    3.11     latency_cycles 40773
+test=wide            pass    230,918    1.40     latency_cycles 23511
 ===================  ======  =========  =======  ============================
 
-``test=ring_reset`` fails at its first ring access in the first ring cycle
-after ``ring_rst_n`` rises: the chain read back is the default word shifted
-up by two bits, so the first two shift cycles were lost, where section
-Minimum lengths of the port interface document allows the access at the
-first ``ring_clk`` edge. With that access started at the third edge instead,
-the rest of the run passes, and the new configuration was committed at 2 of
-the 28 reset steps across a transfer.
+The twelve runs took 17.3 s of CPU time together, against the 40 s allowed
+for the bench, on a machine shared with other jobs.
 
 Every run also passed against a behavioural stand-in of the ports, on which
 planted faults were each caught: a beat taken during reset, a changed result
@@ -334,3 +340,125 @@ withdrawn before its word was taken, a wrong TRAILER count, and a spurious
 update of defaults after a ring reset. On the RTL, a changed line of
 ``results.hex`` was reported with its word index, line, and expected and
 received words.
+
+Code coverage
+-------------
+
+Line and branch coverage of the RTL over all twelve runs is measured by the
+sign-off command, which builds the bench with Verilator line coverage and
+merges the runs:
+
+.. code-block:: sh
+
+   signoff run signoff/tamega_alf.toml --only coverage -j 4 --out build/cov/run3
+
+Both bars are 90%. The figures are listed below, before the cases
+malformed_rows, edge_widths and dark_ctu, the two slow sinks of
+``test=backpressure`` and the exclusions were added, and after.
+
+==========  ===========================  ===========================
+Measure     Before                       After
+==========  ===========================  ===========================
+Lines       98.63% (2091 of 2120)        99.76% (2093 of 2098)
+Branches    96.42% (888 of 921)          99.56% (904 of 908)
+==========  ===========================  ===========================
+
+Before, the points missed were in ``win_fetch`` (13 width codes of the last
+word of a row), ``solver`` (10 branch arms of the merge and of the result
+words), ``smp_if`` (7 region map entries and region steps) and
+``solver_fit`` (3). The exclusions in the sign-off configuration leave out
+code that no input reaches, with the reasons below.
+
+==============================  ==================================================
+Code left out                   Reason
+==============================  ==================================================
+``solver``, the arms of         A left or right pair cost is computed only after a
+``group_count != 5'd1`` after   merge that leaves a neighbour group, so at least
+the pair costs and after a      two groups remain there. A merge that starts at
+merge                           region 0 and ends at region 15 leaves exactly one.
+``solver``, the arm of          The clear pass runs only after a reset or on the
+``!esao_busy`` that waits in    solver's own request, and both end before a
+``T_ABORT_WAIT``                picture can begin, so an aborted picture never
+                                finds it running.
+``solver_fit``, the hold arm    The clock of the tap register is gated by the
+of the tap register             reset, the singular stop and ``round_valid``, so
+                                with ``scan_en`` at 0 the hold arm never runs.
+``win_fetch``, width codes 8,   A luma frame of 8 to 64 samples gives an odd code
+10, 12 and 14                   and a chroma frame of 4 to 32 samples a code of 7
+                                or less.
+==============================  ==================================================
+
+The points still missed are listed below. None is reached after a reset in
+the functional mode, except the last, which needs a statistic above 2^38.
+
+===============================  ==============================================
+Point                            Reason
+===============================  ==============================================
+``smp_if``, default of the       the mode register holds one of its five codes
+mode case
+``solver``, the wait arm of      the result register is empty whenever the
+``T_HEADER``                     header state is entered
+``solver_fit``, default of the   the states it would cover are handled by the
+state case under an issue        outer case
+``solver_fit``, left shift of    a statistic of at least 2^38 needs about 16
+the distortion                   bright, textured CTUs in one fit, more than the
+                                 bench's time allows
+===============================  ==============================================
+
+The first three share their line text with reached points, so an exclusion
+cannot name them alone.
+
+Mutants
+-------
+
+The mutant check was run with the command below. It caught 28 of the 30
+mutants drawn over all modules (93.3%) and 19 of the 20 drawn in control
+logic (95.0%), where the run before the new cases caught 27 (90.0%) and 18
+(90.0%).
+
+.. code-block:: sh
+
+   signoff run signoff/tamega_alf.toml --only mutants -j 4 --out build/cov/mut
+
+The survivors of the earlier run are listed below with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Outcome
+   * - ``solver_recip``, bit 7 of the held pivot ignored when the leading
+       one is found
+     - Caught by ``test=flat`` with the case dark_ctu. An 8x8 picture of
+       dark, smooth content gives fits whose pivots D_i lie between 128 and
+       255, above the singular threshold. The mutant shifts such a pivot too
+       far, and the luma ALF word, which turns off, is the first word that
+       differs.
+   * - ``win_pack``, ``pending_deblocked`` set by the reset
+     - Caught by ``test=malformed`` with the case malformed_rows. When a
+       picture ends with a tag error on the first beat of a row, the flush
+       that follows is a reset of the window. The mutant then writes the
+       stale word and reports a row as complete, so the window of the next
+       picture reads a row before it is written, and the result words of
+       that picture differ.
+   * - ``core_reset``, ``port_rst_delayed`` stuck at 0
+     - Survives. The core then leaves reset one cycle after the port
+       registers instead of two, and the only change at the ports is that
+       ``smp_ready`` first rises at the 211th rising edge of ``clk`` after
+       ``rst_n`` rises instead of the 212th. Section Core reset of the port
+       interface document gives the ESAO clear of 204 cycles but not the
+       cycle at which ``smp_ready`` may rise, so the testbench checks only
+       that no beat is taken in the first 204 edges, and both designs pass.
+   * - ``sram_128x64`` in the solver, ``ce`` stuck at 1
+     - Equivalent. No write enable is 1 without ``ce``, so the mutant adds
+       only reads. The fit samples the read data only in the cycle after an
+       issued operation that reads the store, the merge only in the cycle
+       after a step with ``ce`` at 1, and the scan only with its valid flag,
+       which follows ``ce``. The extra reads are never sampled.
+   * - ``fold``, the limit ``step <= 26`` of ``read_step`` stuck at 1
+     - Equivalent. The mutant adds a read at step 28 of a fold, at the first
+       word of the next class. The read register loads on odd steps up to
+       27, in the cycle after a solver read and during a reset, and its data
+       is used only after one of the first two. The solver reads only after
+       the last fold of a picture, so the extra read data is never used.
