@@ -234,7 +234,8 @@ Bits     Field           Type  Default  Use
 =======  ==============  ====  =======  ======================================
 
 The read-only fields are loaded by ``ring_update``. The status is copied from
-the core about every 30 ring cycles, so a value may lag the core by that much.
+the core about every 30 ns (six ring cycles), so a value read may lag the core
+by up to about 15 ns.
 
 4.3 Configuration transfer
 --------------------------

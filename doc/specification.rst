@@ -61,8 +61,10 @@ ring_clk    5.0 ns       10 ns       register ring, shadow, transfer register
 
 Every register group with an enable is clocked through an integrated clock
 gate (ICGx1) whose test enable is ``scan_en``. A gate's enable is forced to 1
-while its domain is in reset, so every gated register sees the reset. The
-SRAMs are clocked from the register tree of ``clk``.
+while its domain is in reset, so every gated register that has a reset sees
+it. A few held words have no reset (the captured configuration, the
+committed configuration and the status hold), and their gates open only for
+a load. The SRAMs are clocked from the register tree of ``clk``.
 
 Resets
 ------
@@ -120,6 +122,8 @@ frame's class while the next frame is accumulated.
 .. include:: spec/statistics.rst
 
 .. include:: spec/solver.rst
+
+.. include:: spec/ring.rst
 
 Memories
 ========

@@ -147,8 +147,7 @@ module cfg_sync (
 
   assign ring_reset_core = ~ring_rst_n_core;
 
-  // The ring reset clears the request as well, and an acknowledge sent after
-  // it could reach the ring after its reset and answer its next request.
+  // This side of the handshake takes its view of a ring reset like core_rst.
   assign handshake_rst = core_rst | ring_reset_core;
 
   // --------------------------------------------------------------------------
@@ -175,9 +174,8 @@ module cfg_sync (
   // Commit guard
   // --------------------------------------------------------------------------
 
-  // A ring reset seen here clears this side of the handshake, so a capture
-  // taken from the capture edge to the commit edge is dropped without a commit
-  // and without an acknowledge.
+  // A ring reset seen from the capture edge to the commit edge drops the
+  // capture without a commit.
   always_ff @(posedge clk) begin
     if (handshake_rst) begin
       captured   <= 1'b0;
@@ -218,10 +216,12 @@ module cfg_sync (
   // Acknowledge
   // --------------------------------------------------------------------------
 
-  // Either reset sets the acknowledge rather than clearing it, so a reset can
-  // lengthen an acknowledge but never cut one short. A request that stands at
-  // the reset is answered without a commit, and after the reset a capture
-  // waits until the request has been seen low.
+  // Either reset sets the acknowledge rather than clearing it, so a reset
+  // never cuts an acknowledge short, and after the reset a capture waits until
+  // the request has been seen low. A request answered by the reset is lost,
+  // which is safe because this side holds no data: after core_rst the reload
+  // sends the shadow again, and a ring reset returns the shadow to its
+  // defaults.
   always_ff @(posedge clk) begin
     if (handshake_rst) begin
       acknowledge <= 1'b1;
@@ -251,6 +251,9 @@ module cfg_sync (
     .q   (status_ack_ring)
   );
 
+  // The request runs without pause. The core answers within one ring_clk
+  // period, which keeps each copy clear of a change of the hold even where a
+  // reset has left the loop running at a shorter period.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       status_request <= 1'b0;
@@ -306,9 +309,14 @@ module cfg_sync (
   assign status_load  = status_request_core & status_armed & ~status_acknowledge;
   assign status_drain = status_request_core & ~status_armed & ~status_acknowledge;
 
+  // The ring reset view sets the acknowledge, as on the configuration side.
+  // The ring loads no copy while it is in reset, and an answer to a request
+  // that the ring reset cut short then merges into the set acknowledge.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       status_acknowledge <= 1'b0;
+    end else if (ring_reset_core) begin
+      status_acknowledge <= 1'b1;
     end else if (status_load | status_drain) begin
       status_acknowledge <= 1'b1;
     end else if (~status_request_core) begin
