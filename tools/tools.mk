@@ -36,3 +36,8 @@ eqcheck: equivalence
 # ----------------------------------------------------------------------------
 
 SIM              = poppy sim
+
+# A netlist from X with the cell models, without timing:
+# $(call sim_netlist,FILE_LIST,TOP,SEED,PLUSARGS)
+SIM_THREADS     ?= 4
+sim_netlist      = $(SIM) -f $(1) --top $(2) --seed $(3) -nospecify --threads $(SIM_THREADS) $(4)
