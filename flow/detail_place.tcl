@@ -7,4 +7,4 @@ source $::env(FLOW_DIR)/load.tcl
 detailed_placement
 check_placement -verbose
 
-save_stage 3_3_detail_place
+save_stage 3_4_detail_place

@@ -19,19 +19,31 @@ foreach vt {R L SL} {
 read_lef $lef_dir/fakeram7_128x64.lef
 read_lef $lef_dir/fakeram_256x128.lef
 
-# Setup is repaired at the slow corner, where the block must close.
-foreach vt {RVT LVT SLVT} {
-  foreach file [list \
-      asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $lib_dir/$file
-  }
+# Setup is repaired at the slow corner, where the block must close. Stages
+# behind the clock tree also load the fast corner (CORNERS = slow fast) for
+# hold; the SRAMs have one typical view, which serves both.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_tag [dict create slow SS fast FF]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $lib_dir/fakeram7_128x64.lib
-read_liberty $lib_dir/fakeram_256x128.lib
+
+foreach corner $corners {
+  set tag [dict get $corner_tag $corner]
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach file [list \
+        asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
+      read_liberty {*}$corner_option $lib_dir/$file
+    }
+  }
+  read_liberty {*}$corner_option $lib_dir/fakeram7_128x64.lib
+  read_liberty {*}$corner_option $lib_dir/fakeram_256x128.lib
+}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -46,10 +58,18 @@ if {[info exists ::env(STAGE_INPUT)]} {
 
 # A constraint that names nothing fails the stage, since it would leave its
 # paths timed otherwise than written.
-with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
-puts -nonewline $sdc_messages
-if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $sdc_messages]} {
-  error "load: the constraints in $::env(SDC_FILE) gave warnings"
+proc read_constraints {} {
+  with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
+  puts -nonewline $sdc_messages
+  if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $sdc_messages]} {
+    error "load: the constraints in $::env(SDC_FILE) gave warnings"
+  }
+}
+
+# Behind the tree the port budgets follow the clock arrivals, which need the
+# wires: such a stage estimates them and then reads the constraints itself.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  read_constraints
 }
 
 # ----------------------------------------------------------------------------
@@ -57,6 +77,10 @@ if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $sdc_messages]} {
 # ----------------------------------------------------------------------------
 
 source $platform_dir/setRC.tcl
+
+# The clock trees are routed on M5 and its neighbours, far below the
+# platform's estimate of 51 ohm/um for clock wires.
+set_wire_rc -clock -layer M5
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  Placed layout picture from a DEF
+# picture.tcl  Layout picture from a DEF
 # ============================================================================
 
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -12,9 +12,14 @@ read_lef $lef_dir/fakeram7_128x64.lef
 read_lef $lef_dir/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-# The rails and straps would hide the cells, so no metal is drawn.
+# The rails and straps would hide the cells, so a placed picture shows no
+# metal, and a routed one shows the signal layers without the M8 and M9 mesh.
+set hidden_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_METAL)] && $::env(PICTURE_METAL) eq "1"} {
+  set hidden_layers {M1 V7 M8 V8 M9}
+}
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden_layers {
   lappend hidden -display_option [list "Layers/$layer" false]
 }
 

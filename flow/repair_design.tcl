@@ -10,4 +10,4 @@ estimate_parasitics -placement
 # needs a buffer tree to its thousands of scan enables.
 repair_design -case_ports
 
-save_stage 3_2_repair_design
+save_stage 3_3_repair_design

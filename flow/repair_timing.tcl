@@ -13,4 +13,4 @@ check_placement -verbose
 
 estimate_parasitics -placement
 
-save_stage 3_4_repair_timing
+save_stage 3_5_repair_timing

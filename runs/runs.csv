@@ -4,3 +4,11 @@ sdc-01,rtl L=18,early sign-off failed,-,-,-,-,not routed,10477.1,64981,55.06
 place-01,rtl L=18,3_4_repair_timing,23.9,0.0,-7.5,0.0988,not routed,10477.1,64981,55.06
 place-02,rtl L=18,3_4_repair_timing,23.8,0.0,-7.3,0.1000,not routed,10492.4,65295,55.10
 place-03,"rtl L=18, commit 7b6d30c",3_4_repair_timing,23.8,0.0,-7.3,0.1000,not routed,10492.4,65295,55.10
+place-04,rtl L=18,3_5_repair_timing,27.7,0.0,-7.3,0.0988,not routed,10492.3,65295,55.10
+cts-01,rtl L=18,4_1_cts failed (SRAMs on leaf nets),-14.9,-52.4,-143.8,-,not routed,10614.2,66061,55.49
+cts-02,rtl L=18,4_2_cts_repair,13.6,0.0,15.0,-,not routed,11195.3,73570,57.34
+route-01,rtl L=18,5_3_fill (extracted),14.1,0.0,11.7,0,0,11447.0,76643,58.14
+signoff-01,rtl L=18,sign-off FAIL (electrical; record),21.0,0.0,11.2,0,0,11447.0,76643,58.14
+route-02,rtl L=18,5_3_fill (extracted; port buffers removed by repair),14.7,0.0,11.8,0,0,11448.4,76688,58.15
+route-03,rtl L=18,5_3_fill (extracted),16.2,0.0,12.0,0,0,11474.2,76776,58.23
+signoff-03,rtl L=18,sign-off PASS,20.7,0.0,11.5,0,0,11474.2,76776,58.23
