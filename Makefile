@@ -6,6 +6,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -30,7 +31,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # ----------------------------------------------------------------------------
 # Continuous integration

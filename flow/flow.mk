@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Synthesis and layout of tamega_alf through placement
+# flow.mk  Synthesis and layout of tamega_alf to GDS
 # ============================================================================
 
 DESIGN_TOP        ?= tamega_alf
@@ -12,6 +12,7 @@ THREADS           ?= 8
 BUILD             ?= build/flow
 SYNTH_DIR         ?= $(BUILD)/synth
 RESULTS_DIR       ?= $(BUILD)/layout
+FINAL_DIR         ?= $(BUILD)/final
 REPORTS_DIR       ?= $(BUILD)/reports
 LOG_DIR           ?= $(BUILD)/logs
 
@@ -21,7 +22,7 @@ SDC_COMMON        ?= constraints/tamega_alf.sdc
 
 NETLIST           ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-export DESIGN_TOP DESIGN_PARAMETERS PLATFORM_DIR THREADS SYNTH_DIR RESULTS_DIR REPORTS_DIR
+export DESIGN_TOP DESIGN_PARAMETERS PLATFORM_DIR THREADS SYNTH_DIR RESULTS_DIR REPORTS_DIR FINAL_DIR
 export NETLIST PNR_HOOK PNR_REPORT_HOOK
 export FLOW_DIR  = flow
 export SDC_FILE  = $(SDC_FUNC)
@@ -33,7 +34,9 @@ export SDC_FILE  = $(SDC_FUNC)
 # Floorplan: utilization of the scan netlist and macros, core inset
 export CORE_UTILIZATION ?= 54
 export CORE_MARGIN      ?= 1.08
-export CORE_SIZE        ?=
+# Frozen at RTL freeze: core width and height in um, from the scan netlist's
+# cells and the macros at 54% (run place-02)
+export CORE_SIZE        ?= 217.08 144.72
 
 # Macros: soft halo, narrowest useful gap to the core edge, row keep-out
 export MACRO_HALO       ?= 2.0
@@ -50,13 +53,28 @@ export CELL_PAD         ?= 0
 # Timing repair
 export SETUP_MARGIN     ?= 0
 
+# Clock tree: skew bound and slew aim at the slow corner, in ps
+export CTS_MAX_SKEW     ?= 30
+export CTS_MAX_SLEW     ?= 60
+
+# Repair behind the tree, in ps
+export CTS_SETUP_MARGIN ?= 10
+export HOLD_MARGIN      ?= 15
+
+# Routing
+export ROUTE_LAYERS     ?= M2-M7
+
 # Checks
 UTIL_TOLERANCE          ?= 1.5
 PLACED_UTIL_TOLERANCE   ?= 4.0
 CI_STAGE                ?= 3_1_global_place
-PLACED_STAGE            ?= 3_4_repair_timing
+PLACED_STAGE            ?= 3_5_repair_timing
+ROUTED_STAGE            ?= 5_3_fill
 PICTURE                 ?= $(REPORTS_DIR)/placed.png
 SIGNOFF_CONFIG          ?= signoff/tamega_alf.toml
+PYTHON_EXE              ?= python3
+PICTURE_METAL           ?= 0
+SIGNOFF_ARGS            ?=
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -77,13 +95,15 @@ synth: $(NETLIST)
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# stage NAME SCRIPT INPUTS: each stage reads the checkpoint of the one before
-# and writes its own .odb and .def.
+# stage NAME SCRIPT INPUTS SETTINGS: each stage reads the checkpoint of the
+# one before and writes its own .odb and .def, on at most THREADS cores.
+PIN_CPUS ?= 0-$(shell echo $$(($(THREADS) - 1)))
+
 define stage
 $(RESULTS_DIR)/$(1).odb: flow/$(2).tcl flow/load.tcl $(SDC_FUNC) $(SDC_COMMON) $(3)
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	$(if $(filter %.odb,$(3)),STAGE_INPUT=$(filter %.odb,$(3))) \
-	  $(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	$(if $(filter %.odb,$(3)),STAGE_INPUT=$(filter %.odb,$(3))) $(4) \
+	  taskset -c $(PIN_CPUS) $(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	  || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
 endef
 
@@ -94,9 +114,19 @@ $(eval $(call stage,2_4_pdn,pdn,$(RESULTS_DIR)/2_3_taps.odb))
 $(eval $(call stage,2_5_pins,pin_place,$(RESULTS_DIR)/2_4_pdn.odb $(PIN_ORDER)))
 $(eval $(call stage,2_6_scan,scan_swap,$(RESULTS_DIR)/2_5_pins.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(RESULTS_DIR)/2_6_scan.odb))
-$(eval $(call stage,3_2_repair_design,repair_design,$(RESULTS_DIR)/3_1_global_place.odb))
-$(eval $(call stage,3_3_detail_place,detail_place,$(RESULTS_DIR)/3_2_repair_design.odb))
-$(eval $(call stage,3_4_repair_timing,repair_timing,$(RESULTS_DIR)/3_3_detail_place.odb))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb))
+$(eval $(call stage,3_3_repair_design,repair_design,$(RESULTS_DIR)/3_2_scan_stitch.odb))
+$(eval $(call stage,3_4_detail_place,detail_place,$(RESULTS_DIR)/3_3_repair_design.odb))
+$(eval $(call stage,3_5_repair_timing,repair_timing,$(RESULTS_DIR)/3_4_detail_place.odb))
+$(eval $(call stage,4_1_cts,cts,$(RESULTS_DIR)/3_5_repair_timing.odb))
+$(eval $(call stage,4_2_cts_repair,cts_repair,$(RESULTS_DIR)/4_1_cts.odb,CORNERS="slow fast"))
+$(eval $(call stage,5_1_global_route,global_route,$(RESULTS_DIR)/4_2_cts_repair.odb,CORNERS="slow fast"))
+$(eval $(call stage,5_2_detail_route,detail_route,$(RESULTS_DIR)/5_1_global_route.odb))
+$(eval $(call stage,5_3_fill,fill,$(RESULTS_DIR)/5_2_detail_route.odb))
+
+# The scan chain order is written by the stitch.
+$(REPORTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/3_2_scan_stitch.odb
+	@test -f $@
 
 # Reports, the design checks in both modes and the netlist of any stage
 $(REPORTS_DIR)/%.checked: $(RESULTS_DIR)/%.odb flow/check_design.tcl flow/report_place.tcl
@@ -119,6 +149,63 @@ floorplan: $(RESULTS_DIR)/2_6_scan.odb
 place: $(REPORTS_DIR)/$(PLACED_STAGE).checked
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+# Timing at both corners and the clock trees of a stage behind the tree
+$(REPORTS_DIR)/%.timed: $(RESULTS_DIR)/%.odb flow/report_stage.tcl flow/clock_report.tcl
+	for corner in slow fast; do \
+	  STAGE_INPUT=$< STAGE_NAME=$* CORNERS=$$corner \
+	    taskset -c $(PIN_CPUS) $(PNR) flow/report_stage.tcl > $(LOG_DIR)/$*_report_$$corner.log 2>&1 \
+	    || (tail -30 $(LOG_DIR)/$*_report_$$corner.log; exit 1) || exit 1; \
+	  grep -h "^STAGE\|^CLOCK" $(LOG_DIR)/$*_report_$$corner.log; \
+	done
+	touch $@
+
+# Final database, DEF and netlist, written before any extraction
+FINAL_ODB ?= $(FINAL_DIR)/$(DESIGN_TOP).odb
+FINAL_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_V   ?= $(FINAL_DIR)/$(DESIGN_TOP).v
+FINAL_GDS ?= $(FINAL_DIR)/$(DESIGN_TOP).gds
+
+$(FINAL_ODB): $(RESULTS_DIR)/$(ROUTED_STAGE).odb flow/final.tcl flow/load.tcl
+	@mkdir -p $(FINAL_DIR) $(LOG_DIR)
+	STAGE_INPUT=$< taskset -c $(PIN_CPUS) $(PNR) flow/final.tcl > $(LOG_DIR)/6_1_final.log 2>&1 \
+	  || (tail -30 $(LOG_DIR)/6_1_final.log; exit 1)
+
+$(FINAL_DEF) $(FINAL_V): $(FINAL_ODB)
+	@test -f $@
+
+# GDS from the final DEF and the cells' layouts, merged by KLayout
+$(FINAL_GDS): $(FINAL_DEF) flow/scripts/gds_merge.py
+	taskset -c $(PIN_CPUS) $(PYTHON_EXE) flow/scripts/gds_merge.py --platform $(PLATFORM_DIR) \
+	  --def $(FINAL_DEF) --work $(FINAL_DIR) --gds $@ > $(LOG_DIR)/6_2_gds.log 2>&1 \
+	  || (tail -30 $(LOG_DIR)/6_2_gds.log; exit 1)
+	tail -3 $(LOG_DIR)/6_2_gds.log
+
+cts: $(REPORTS_DIR)/4_2_cts_repair.timed
+route: $(REPORTS_DIR)/$(ROUTED_STAGE).timed
+final: $(FINAL_V) $(FINAL_GDS)
+gds: $(FINAL_GDS)
+
+# A routed layout picture: make routed-picture PICTURE=runs/NAME.png
+routed-picture: $(FINAL_DEF)
+	@mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE) PICTURE_METAL=1 \
+	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/picture.log; exit 1)
+	@echo "wrote $(PICTURE) from $(FINAL_DEF)"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole run needs about 36 GB, so only one runs on the machine at a time.
+signoff: $(FINAL_V) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	  status=$$?; $(MAKE) -k signoff-scripts || status=1; exit $$status
+
+# ----------------------------------------------------------------------------
 # Checks of the floorplan and placement
 # ----------------------------------------------------------------------------
 
@@ -138,7 +225,7 @@ utilization: $(RESULTS_DIR)/2_6_scan.def
 
 picture: $(CHECK_DEF)
 	@mkdir -p $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECK_DEF) PICTURE_PNG=$(PICTURE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHECK_DEF) PICTURE_PNG=$(PICTURE) PICTURE_METAL=$(PICTURE_METAL) \
 	  openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/picture.log; exit 1)
 	@echo "wrote $(PICTURE) from $(CHECK_DEF)"
@@ -182,4 +269,4 @@ ci-flow:
 	$(MAKE) equivalence EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) early CHECK_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
 
-.PHONY: synth floorplan place check-floorplan vt-mix utilization picture record equivalence early ci-flow
+.PHONY: synth floorplan place cts route final gds routed-picture signoff check-floorplan vt-mix utilization picture record equivalence early ci-flow

@@ -31,6 +31,8 @@ def main():
         width, height, kind = masters[component["master"]]
         if kind.startswith("BLOCK"):
             macros += width * height
+        elif kind.startswith("CORE SPACER") or component["master"].startswith(("FILLER", "DECAP")):
+            continue
         elif component["master"].startswith("TAPCELL"):
             taps += width * height
         else:
