@@ -243,6 +243,23 @@ join M6 to M8, and an M8 and M9 mesh, with the supply pins on M9. For the
 drop analysis the block is fed at points on its M9 straps on a 50 um grid,
 an assumption until integration gives the SoC's bump map.
 
+RTL freeze
+----------
+
+The RTL is frozen from this point on. The outline and the pin order are
+frozen with it:
+
+- The core is 217.08 by 144.72 um (die 219.24 by 146.88 um), 3:2 with the
+  long side north. It was sized from the scan netlist's cell area
+  (10,242 um2) and the macros (6,701 um2) at 54% utilization, and the flow
+  now takes it as fixed (``CORE_SIZE``) rather than from each synthesis.
+- The pin order of both wide interfaces, their sides and layers, and the
+  west-edge pins are those of the file ``flow/pin_order.txt``.
+
+A later change of the RTL needs a reason from a report, a review or a
+failing test, named in its commit. Coverage of lines and branches joins the
+continuous integration from the freeze.
+
 Test
 ====
 
