@@ -12,3 +12,4 @@ signoff-01,rtl L=18,sign-off FAIL (electrical; record),21.0,0.0,11.2,0,0,11447.0
 route-02,rtl L=18,5_3_fill (extracted; port buffers removed by repair),14.7,0.0,11.8,0,0,11448.4,76688,58.15
 route-03,rtl L=18,5_3_fill (extracted),16.2,0.0,12.0,0,0,11474.2,76776,58.23
 signoff-03,rtl L=18,sign-off PASS,20.7,0.0,11.5,0,0,11474.2,76776,58.23
+signoff-04,"rtl L=18, commit 4626721, clean checkout",sign-off PASS; own four-state run fails,20.7,0.0,11.5,0,0,11474.2,76776,58.23

@@ -47,7 +47,9 @@ reference model with its generated cases; the full-size RTL of every unit at
 L = 18, now frozen with the outline and the pin order; the self-checking
 testbench (12 runs, all passing), coverage and mutants; constraints in both
 modes; the flow from synthesis to GDS; the sign-off command's whole run,
-which ended SIGNOFF PASS (signoff-03).
+which ended SIGNOFF PASS (signoff-03), and `make signoff` from a clean
+checkout, which rebuilt the same layout bit for bit and passed again
+(signoff-04).
 
 Open, so the block is not signed off:
 
@@ -55,9 +57,6 @@ Open, so the block is not signed off:
   stay unknown after reset, because their chains end on registers without
   reset. It stands in `signoff/pending`.
 - Leakage recovery towards RVT and the leakage after it are not done.
-- `make signoff` has rebuilt every stage in the build folder, and a clean
-  checkout has been built to GDS, but no whole sign-off run has yet started
-  from a clean checkout.
 
 ## Using the repository
 
