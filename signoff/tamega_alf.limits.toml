@@ -89,3 +89,9 @@ max = 100000
 # Leakage at the typical corner, recorded before and after Vt recovery
 [[goal]]
 figure = "leakage_power_mw"
+
+# Outline frozen at RTL freeze: 54% utilization, core 217.08 x 144.72 um
+# (3:2, long side north) inside a 1.08 um margin, die 219.24 x 146.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 32202
