@@ -192,8 +192,17 @@ module solver (
     .esao_rd_data    (esao_rd_data)
   );
 
-  assign esao_log2 = survey_log2[3*component +: 3];
-  assign esao_on   = pic_esao_enable[component] & survey_negative[component];
+  // Component 3 never occurs; it selects nothing.
+  always_comb begin
+    esao_log2 = '0;
+    esao_on   = 1'b0;
+    for (int c = 0; c < 3; c++) begin
+      if (component == 2'(c)) begin
+        esao_log2 = survey_log2[3*c +: 3];
+        esao_on   = pic_esao_enable[c] & survey_negative[c];
+      end
+    end
+  end
 
   // ==========================================================================
   // Group boundaries
@@ -812,7 +821,9 @@ module solver (
   logic [8:0]        height_field;
 
   assign alf_on       = (component == 2'd0) ? (pic_alf_enable[0] & best_total[71])
-                                            : (pic_alf_enable[component] & chroma_negative[component[1]]);
+                      : (component == 2'd1) ? (pic_alf_enable[1] & chroma_negative[0])
+                      : (component == 2'd2) ? (pic_alf_enable[2] & chroma_negative[1])
+                                            : 1'b0;
   assign alf_count    = !alf_on ? 5'd0 : (component == 2'd0) ? best_count : 5'd1;
   assign width_field  = pic_width[11:3] - 9'd1;
   assign height_field = pic_height[11:3] - 9'd1;

@@ -508,14 +508,24 @@ module solver_esao (
 
   logic signed [55:0] best_total;
   logic        [2:0]  best_level;
+  logic signed [55:0] step_total;
+
+  always_comb begin
+    step_total = '0;
+    for (int l = 0; l < 5; l++) begin
+      if (choose_step == 3'(l)) begin
+        step_total = total[l];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == E_CHOOSE) begin
       if (choose_step == 3'd0) begin
         best_total <= total[0];
         best_level <= 3'd0;
-      end else if (total[choose_step] < best_total) begin
-        best_total <= total[choose_step];
+      end else if (step_total < best_total) begin
+        best_total <= step_total;
         best_level <= choose_step;
       end
     end

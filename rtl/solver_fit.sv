@@ -329,6 +329,24 @@ module solver_fit (
   logic signed [47:0] t_value;
   logic        [30:0] diag;
 
+  // Reads by constant index, so that no index can pass the end of a file
+  logic        [3:0]  col_before;
+  logic        [4:0]  e_before_col;
+  logic signed [31:0] w_at_a;
+  logic signed [31:0] c_at_a;
+  logic        [30:0] p_at_b;
+
+  assign col_before = col - 4'd1;
+
+  always_comb begin
+    e_before_col = '0;
+    for (int k = 0; k < 9; k++) begin
+      if (col_before == 4'(k)) begin
+        e_before_col = e_file[k];
+      end
+    end
+  end
+
   // ==========================================================================
   // Op decode
   // ==========================================================================
@@ -387,7 +405,7 @@ module solver_fit (
         op_post.index       = col - 4'd1;
         op_post.to_c        = row == 4'd9;
         op_post.address     = lower_address(row, col - 4'd1);
-        op_post.amount      = ((row == 4'd9) ? 6'd45 : 6'd37) - 6'(e_file[col - 4'd1]);
+        op_post.amount      = ((row == 4'd9) ? 6'd45 : 6'd37) - 6'(e_before_col);
       end
       S_INITD: begin
         op_reads_store          = 1'b1;
@@ -727,14 +745,29 @@ module solver_fit (
   logic        [30:0] g_shifted;
   logic signed [11:0] q_selected;
 
+  always_comb begin
+    w_at_a = '0;
+    c_at_a = '0;
+    p_at_b = '0;
+    for (int k = 0; k < 9; k++) begin
+      if (tag_r_operand.a_index == 4'(k)) begin
+        w_at_a = w_file[k];
+        c_at_a = c_file[k];
+      end
+      if (tag_r_operand.b_index == 4'(k)) begin
+        p_at_b = p_file[k];
+      end
+    end
+  end
+
   assign g_shifted  = 31'(store_rdata >> shift);
   assign q_selected = (tag_r_operand.a_index == 4'd8) ? q_centre
                     : 12'(q_file[tag_r_operand.a_index[2:0]]);
 
   always_comb begin
     case (tag_r_operand.a_select)
-      A_W:     a_value = w_file[tag_r_operand.a_index];
-      A_C:     a_value = c_file[tag_r_operand.a_index];
+      A_W:     a_value = w_at_a;
+      A_C:     a_value = c_at_a;
       A_Q:     a_value = 32'(q_selected);
       A_Q2:    a_value = 32'(q_selected) <<< 1;
       default: begin
@@ -749,7 +782,7 @@ module solver_fit (
     case (tag_r_operand.b_select)
       B_G:     b_value = {1'b0, g_shifted};
       B_L:     b_value = store_rdata[31:0];
-      B_P:     b_value = {1'b0, p_file[tag_r_operand.b_index]};
+      B_P:     b_value = {1'b0, p_at_b};
       B_TLO:   b_value = {1'b0, t_value[30:0]};
       B_THI:   b_value = 32'($signed(t_value[47:31]));
       default: b_value = -32'sd16777216;
