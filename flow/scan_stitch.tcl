@@ -10,111 +10,13 @@ set core_chains 15
 set ring_chain  15
 set strips      4
 
-# ----------------------------------------------------------------------------
-# Clock domain of each scan flip-flop
-# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scan_units.tcl
 
-# A flip-flop's clock net is followed up through clock gates and buffers to
-# its clock port.
-set net_clock [dict create]
-proc clock_of {net} {
-  global net_clock
-  set name [$net getName]
-  if {[dict exists $net_clock $name]} {
-    return [dict get $net_clock $name]
-  }
-  set clock ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set clock [$bterm getName]
-    }
-  }
-  if {$clock eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      set master [[$driver getMaster] getName]
-      if {[regexp {^ICG} $master]} {
-        set clock [clock_of [[$driver findITerm CLK] getNet]]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        set clock [clock_of [[$driver findITerm A] getNet]]
-      }
-    }
-  }
-  dict set net_clock $name $clock
-  return $clock
-}
-
-set flops [dict create clk {} ring_clk {}]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [clock_of [[$inst findITerm CLK] getNet]]
-  if {![dict exists $flops $clock]} {
-    error "scan_stitch: [$inst getName] is clocked from '$clock', not clk or ring_clk"
-  }
-  dict lappend flops $clock $inst
-}
+set flops [scan_flops $block]
 
 # ----------------------------------------------------------------------------
-# Units of the chains
+# Chains
 # ----------------------------------------------------------------------------
-
-# A synchronizer's first stage goes straight before its second, so that it
-# feeds no other flip-flop and never ends a chain.
-proc units_of {insts} {
-  global block
-  set seconds [dict create]
-  foreach inst $insts {
-    set name [$inst getName]
-    if {[regexp {^(.*)\.stage1(.*)$} $name -> head tail]} {
-      set partner [$block findInst $head.stage2$tail]
-      if {$partner eq "NULL"} {
-        error "scan_stitch: $name has no second stage"
-      }
-      dict set seconds [$partner getName] $inst
-    }
-  }
-  set units {}
-  foreach inst $insts {
-    set name [$inst getName]
-    if {[regexp {\.stage1} $name]} continue
-    lassign [$inst getLocation] x y
-    if {[dict exists $seconds $name]} {
-      lappend units [list $x $y [list [dict get $seconds $name] $inst]]
-    } else {
-      lappend units [list $x $y [list $inst]]
-    }
-  }
-  return $units
-}
-
-proc unit_count {units} {
-  set count 0
-  foreach unit $units {
-    incr count [llength [lindex $unit 2]]
-  }
-  return $count
-}
-
-# Units cut into groups of equal flip-flop count, in the order given.
-proc split_units {units groups} {
-  set total [unit_count $units]
-  set result {}
-  set group {}
-  set taken 0
-  set index 1
-  foreach unit $units {
-    lappend group $unit
-    incr taken [llength [lindex $unit 2]]
-    if {$index < $groups && $taken >= round(double($total) * $index / $groups)} {
-      lappend result $group
-      set group {}
-      incr index
-    }
-  }
-  lappend result $group
-  return $result
-}
 
 # A band is walked in strips from north to south, east and west in turn, so
 # that its chain starts and ends on the west side where the scan ports are.
@@ -136,10 +38,6 @@ proc order_band {units} {
   return $order
 }
 
-# ----------------------------------------------------------------------------
-# Chains
-# ----------------------------------------------------------------------------
-
 # Core chains take horizontal bands from north to south, in the order of
 # their scan inputs along the west edge.
 set port_rank {}
@@ -147,13 +45,13 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   lappend port_rank [list $chain [[$bterm getBBox] yMin]]
 }
-set core_bands [split_units [lsort -real -decreasing -index 1 [units_of [dict get $flops clk]]] $core_chains]
+set core_bands [split_units [lsort -real -decreasing -index 1 [units_of $block [dict get $flops clk]]] $core_chains]
 
 set chains [dict create]
 foreach rank [lsort -integer -decreasing -index 1 $port_rank] band $core_bands {
   dict set chains [lindex $rank 0] [order_band $band]
 }
-dict set chains $ring_chain [order_band [units_of [dict get $flops ring_clk]]]
+dict set chains $ring_chain [order_band [units_of $block [dict get $flops ring_clk]]]
 
 # ----------------------------------------------------------------------------
 # Stitch
@@ -168,6 +66,12 @@ proc output_net {inst} {
     $iterm connect $net
   }
   return $net
+}
+
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+  error "scan_stitch: scan_en drives nothing"
 }
 
 set ties {}
@@ -186,7 +90,9 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     set net [output_net $inst]
   }
 
-  # The port buffer of scan_out takes the last QN in place of its tie.
+  # The port buffer of scan_out takes the last QN, gated by scan_en, in place
+  # of its tie. The gate holds the port at 0 in functional mode, where the
+  # last flip-flop of a chain may hold data that no reset clears.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set buffer ""
   foreach iterm [$out_net getITerms] {
@@ -197,14 +103,23 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
     error "scan_stitch: scan_out\[$chain\] has no port buffer"
   }
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm Y] connect $gated_net
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+
   set input [$buffer findITerm A]
   set tie_net [$input getNet]
   $input disconnect
-  $input connect $net
+  $input connect $gated_net
   if {$tie_net ne "NULL"} {
     lappend ties $tie_net
   }
 }
+global_connect
 
 # Ties that drive nothing once the chains are stitched are removed.
 foreach tie_net [lsort -unique $ties] {
@@ -229,32 +144,6 @@ foreach tie_net [lsort -unique $ties] {
 # Chain order
 # ----------------------------------------------------------------------------
 
-set chain_file $::env(REPORTS_DIR)/scan_chains.txt
-set out [open $chain_file w]
-puts $out "# chain position instance clock inverts"
-set lengths {}
-for {set chain 0} {$chain <= $ring_chain} {incr chain} {
-  set order [dict get $chains $chain]
-  set clock [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
-  set position 0
-  foreach inst $order {
-    # SDFH cells have only QN, so every cell inverts what it shifts.
-    set inverts [expr {[[$inst getMaster] findMTerm Q] eq "NULL" ? 1 : 0}]
-    puts $out "$chain $position [$inst getName] $clock $inverts"
-    incr position
-  }
-  lappend lengths $position
-}
-close $out
-
-set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
-set longest  [tcl::mathfunc::max {*}$core_lengths]
-set shortest [tcl::mathfunc::min {*}$core_lengths]
-puts [format "SCAN chains %d core_lengths %d to %d spread_pct %.2f ring_length %d file %s" \
-  [dict size $chains] $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] \
-  [lindex $lengths end] $chain_file]
-if {$longest > 1.1 * $shortest} {
-  error "scan_stitch: core chains differ by more than 10%"
-}
+write_chain_file $chains $core_chains $ring_chain $::env(REPORTS_DIR)/scan_chains.txt
 
 save_stage 3_2_scan_stitch

@@ -20,6 +20,7 @@ PATH_CELLS = [
 ]
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
+SCAN_GATE = re.compile(r"^AND2x")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)")
@@ -65,6 +66,14 @@ def path_cell(master):
     return None
 
 
+def scan_gate(instance, masters, pins, drivers, alias):
+    """An AND gate whose B input comes from scan_en passes A in shift mode."""
+    if not SCAN_GATE.match(masters[instance]) or "B" not in pins[instance]:
+        return False
+    start, inversions = trace_back(pins[instance]["B"], masters, pins, drivers, alias)
+    return start == ("port", "scan_en") and inversions % 2 == 0
+
+
 def trace_back(net, masters, pins, drivers, alias):
     """Follow net back through buffers, inverters and latches; return (start, inversions)."""
     inversions = 0
@@ -74,6 +83,9 @@ def trace_back(net, masters, pins, drivers, alias):
             return ("port", net), inversions
         instance, pin = drivers[net]
         through = path_cell(masters[instance])
+        if through is None and scan_gate(instance, masters, pins, drivers, alias):
+            net = pins[instance]["A"]
+            continue
         if through is None or pin != through[1]:
             return ("cell", instance), inversions
         inversions += through[2]
