@@ -25,6 +25,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock tree slew, the same at every corner (specification, clock tree)
+set_max_transition -clock_path 60 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -37,7 +40,13 @@ set_case_analysis $scan_en_value [get_ports scan_en]
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driver on the clock ports, which
+# the model would otherwise count into every arc (clock_port_driver 0).
+if {![info exists clock_port_driver] || $clock_port_driver} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 3.0 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

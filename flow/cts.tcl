@@ -36,9 +36,12 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside its clock pin, a sibling of the
-# leaf buffer of its clock branch that stands nearest, so that it is clocked
-# with the registers of that leaf and loads no leaf net with a long wire.
+# Each SRAM gets a buffer of its own, a sibling of the leaf buffer of its
+# clock branch that stands nearest, so that it is clocked with the registers
+# of that leaf and loads no leaf net with a long wire. The buffer stands
+# halfway between its sibling and the clock pin, so that neither the branch
+# net nor its own wire to the SRAM grows long, and it is the strongest clock
+# buffer, which keeps the slew at the SRAM within the clock path limit.
 proc tree_leaves {net} {
   set leaves {}
   set sinks 0
@@ -71,6 +74,7 @@ proc net_driver {net} {
   return ""
 }
 
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach {inst net} $macro_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -94,20 +98,14 @@ foreach {inst net} $macro_clocks {
 
   set parent [[$best findITerm A] getNet]
   set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$name]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
   set leaf [odb::dbNet_create $block clknet_macro_$name]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $leaf
   $pin connect $leaf
-  set box [$inst getBBox]
-  set dbu [$block getDefUnits]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set buffer_x [expr {[$box xMin] - $dbu - [[$buffer getMaster] getWidth]}]
-  } else {
-    set buffer_x [expr {[$box xMax] + $dbu / 2}]
-  }
-  $buffer setLocation $buffer_x $pin_y
+  lassign [$best getLocation] best_x best_y
+  $buffer setLocation [expr {($best_x + $pin_x) / 2}] [expr {($best_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
   puts [format "CTS %s clock on %s beside %s (%s, %.1f um)" [$inst getName] [$leaf getName] \
     [$best getName] [$net getName] [expr {$best_distance / 1000.0}]]

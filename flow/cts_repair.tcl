@@ -66,4 +66,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-save_stage 4_2_cts_repair
+save_stage 4_3_cts_repair

@@ -55,11 +55,13 @@ export SETUP_MARGIN     ?= 0
 
 # Clock tree: skew bound and slew aim at the slow corner, in ps
 export CTS_MAX_SKEW     ?= 30
-export CTS_MAX_SLEW     ?= 60
+export CTS_MAX_SLEW     ?= 45
 
-# Repair behind the tree, in ps
+# Repair behind the tree, in ps. The hold margin covers the loss of hold
+# slack from the global-route estimate to the extracted layout and on to
+# the sign-off timing (specification, timing budgets).
 export CTS_SETUP_MARGIN ?= 10
-export HOLD_MARGIN      ?= 15
+export HOLD_MARGIN      ?= 8
 
 # Routing
 export ROUTE_LAYERS     ?= M2-M7
@@ -114,18 +116,20 @@ $(eval $(call stage,2_4_pdn,pdn,$(RESULTS_DIR)/2_3_taps.odb))
 $(eval $(call stage,2_5_pins,pin_place,$(RESULTS_DIR)/2_4_pdn.odb $(PIN_ORDER)))
 $(eval $(call stage,2_6_scan,scan_swap,$(RESULTS_DIR)/2_5_pins.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(RESULTS_DIR)/2_6_scan.odb))
-$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb flow/scan_units.tcl))
 $(eval $(call stage,3_3_repair_design,repair_design,$(RESULTS_DIR)/3_2_scan_stitch.odb))
 $(eval $(call stage,3_4_detail_place,detail_place,$(RESULTS_DIR)/3_3_repair_design.odb))
 $(eval $(call stage,3_5_repair_timing,repair_timing,$(RESULTS_DIR)/3_4_detail_place.odb))
 $(eval $(call stage,4_1_cts,cts,$(RESULTS_DIR)/3_5_repair_timing.odb))
-$(eval $(call stage,4_2_cts_repair,cts_repair,$(RESULTS_DIR)/4_1_cts.odb,CORNERS="slow fast"))
-$(eval $(call stage,5_1_global_route,global_route,$(RESULTS_DIR)/4_2_cts_repair.odb,CORNERS="slow fast"))
+$(eval $(call stage,4_2_scan_order,scan_order,$(RESULTS_DIR)/4_1_cts.odb flow/scan_units.tcl))
+$(eval $(call stage,4_3_cts_repair,cts_repair,$(RESULTS_DIR)/4_2_scan_order.odb,CORNERS="slow fast"))
+$(eval $(call stage,5_1_global_route,global_route,$(RESULTS_DIR)/4_3_cts_repair.odb flow/hold_ends.tcl,CORNERS="slow fast"))
 $(eval $(call stage,5_2_detail_route,detail_route,$(RESULTS_DIR)/5_1_global_route.odb))
 $(eval $(call stage,5_3_fill,fill,$(RESULTS_DIR)/5_2_detail_route.odb))
 
-# The scan chain order is written by the stitch.
-$(REPORTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/3_2_scan_stitch.odb
+# The scan chain order is written by the stitch and again, along the leaves
+# of the clock tree, by the restitch behind it.
+$(REPORTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/4_2_scan_order.odb
 	@test -f $@
 
 # Reports, the design checks in both modes and the netlist of any stage
@@ -153,7 +157,7 @@ place: $(REPORTS_DIR)/$(PLACED_STAGE).checked
 # ----------------------------------------------------------------------------
 
 # Timing at both corners and the clock trees of a stage behind the tree
-$(REPORTS_DIR)/%.timed: $(RESULTS_DIR)/%.odb flow/report_stage.tcl flow/clock_report.tcl
+$(REPORTS_DIR)/%.timed: $(RESULTS_DIR)/%.odb flow/report_stage.tcl flow/clock_report.tcl flow/hold_ends.tcl
 	for corner in slow fast; do \
 	  STAGE_INPUT=$< STAGE_NAME=$* CORNERS=$$corner \
 	    taskset -c $(PIN_CPUS) $(PNR) flow/report_stage.tcl > $(LOG_DIR)/$*_report_$$corner.log 2>&1 \
@@ -183,7 +187,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/scripts/gds_merge.py
 	  || (tail -30 $(LOG_DIR)/6_2_gds.log; exit 1)
 	tail -3 $(LOG_DIR)/6_2_gds.log
 
-cts: $(REPORTS_DIR)/4_2_cts_repair.timed
+cts: $(REPORTS_DIR)/4_3_cts_repair.timed
 route: $(REPORTS_DIR)/$(ROUTED_STAGE).timed
 final: $(FINAL_V) $(FINAL_GDS)
 gds: $(FINAL_GDS)

@@ -46,4 +46,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+source $::env(FLOW_DIR)/hold_ends.tcl
+write_hold_ends $reports/5_1_global_route_hold_ends.txt
+
 save_stage 5_1_global_route

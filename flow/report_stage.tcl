@@ -64,3 +64,8 @@ puts $metrics $line
 close $metrics
 
 source $::env(FLOW_DIR)/clock_report.tcl
+
+# Hold slack by endpoint, which the records set against the estimate that
+# hold repair worked from
+source $::env(FLOW_DIR)/hold_ends.tcl
+write_hold_ends $reports/${stage}_hold_ends_$corner.txt

@@ -47,9 +47,9 @@ def main():
                 if "-clock_path" in command.split():
                     limits.append((path, number))
     if not limits:
-        print("PASS clock slew: no set_max_transition -clock_path in the SDC files above, "
-              "so the SDC sets no clock path slew limit and nothing is measured")
-        return
+        print("FAIL clock slew: no set_max_transition -clock_path in the SDC files above, "
+              "while the specification sets a clock path slew limit")
+        sys.exit(1)
 
     # Slews at every corner and mode
     Path(arguments.log_dir).mkdir(parents=True, exist_ok=True)

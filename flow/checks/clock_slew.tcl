@@ -26,7 +26,7 @@ source [file join [file dirname [info script]] load_final.tcl]
 set mode $::env(CHECK_MODE)
 if {[dict size $clock_limits] == 0} {
   puts "UNLIMITED $mode $corner: $::env(CHECK_SDC) sets no clock path slew limit in this mode"
-  exit 0
+  exit 1
 }
 
 # ----------------------------------------------------------------------------
