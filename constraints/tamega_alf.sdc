@@ -149,12 +149,11 @@ if {$mode eq "func" && $chains_stitched} {
   set_output_delay {*}$core_outside 0 $scan_core_outputs
   set_input_delay  {*}$ring_outside 0 $scan_ring_inputs
   set_output_delay {*}$ring_outside 0 $scan_ring_outputs
-  # The scan ports carry no data in functional mode, where scan_en holds every
-  # flip-flop on its D input, so one period of their clock bounds them.
+  # The scan inputs carry no data in functional mode, where scan_en holds
+  # every flip-flop on its D input, so one period of their clock bounds them.
+  # The scan outputs need no bound: their gates hold them at 0 there.
   set_max_delay $clk_period      -ignore_clock_latency -from $scan_core_inputs
-  set_max_delay $clk_period      -ignore_clock_latency -to   $scan_core_outputs
   set_max_delay $ring_clk_period -ignore_clock_latency -from $scan_ring_inputs
-  set_max_delay $ring_clk_period -ignore_clock_latency -to   $scan_ring_outputs
 }
 
 # ----------------------------------------------------------------------------
