@@ -11,4 +11,4 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement -verbose
 
-save_stage 5_3_fill
+save_stage 5_4_fill

@@ -71,9 +71,10 @@ UTIL_TOLERANCE          ?= 1.5
 PLACED_UTIL_TOLERANCE   ?= 4.0
 CI_STAGE                ?= 3_1_global_place
 PLACED_STAGE            ?= 3_5_repair_timing
-ROUTED_STAGE            ?= 5_3_fill
+ROUTED_STAGE            ?= 5_4_fill
 PICTURE                 ?= $(REPORTS_DIR)/placed.png
 SIGNOFF_CONFIG          ?= signoff/tamega_alf.toml
+LEAKAGE_CONFIG          ?= signoff/tamega_alf_leakage.toml
 PYTHON_EXE              ?= python3
 PICTURE_METAL           ?= 0
 SIGNOFF_ARGS            ?=
@@ -125,7 +126,8 @@ $(eval $(call stage,4_2_scan_order,scan_order,$(RESULTS_DIR)/4_1_cts.odb flow/sc
 $(eval $(call stage,4_3_cts_repair,cts_repair,$(RESULTS_DIR)/4_2_scan_order.odb,CORNERS="slow fast"))
 $(eval $(call stage,5_1_global_route,global_route,$(RESULTS_DIR)/4_3_cts_repair.odb flow/hold_ends.tcl,CORNERS="slow fast"))
 $(eval $(call stage,5_2_detail_route,detail_route,$(RESULTS_DIR)/5_1_global_route.odb))
-$(eval $(call stage,5_3_fill,fill,$(RESULTS_DIR)/5_2_detail_route.odb))
+$(eval $(call stage,5_3_leakage,leakage,$(RESULTS_DIR)/5_2_detail_route.odb $(SDC_SHIFT),CORNERS="slow fast" SHIFT_SDC=$(SDC_SHIFT)))
+$(eval $(call stage,5_4_fill,fill,$(RESULTS_DIR)/5_3_leakage.odb))
 
 # The scan chain order is written by the stitch and again, along the leaves
 # of the clock tree, by the restitch behind it.
@@ -205,9 +207,13 @@ routed-picture: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 
 # The whole run needs about 36 GB, so only one runs on the machine at a time.
+# The configuration of the threshold swaps then shows that they moved no
+# cell and changed no wire of the routed database.
 signoff: $(FINAL_V) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
-	  status=$$?; $(MAKE) -k signoff-scripts || status=1; exit $$status
+	  status=$$?; \
+	  signoff run $(LEAKAGE_CONFIG) --only frozen --out build/signoff/leakage || status=1; \
+	  $(MAKE) -k signoff-scripts || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks of the floorplan and placement
