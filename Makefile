@@ -7,6 +7,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 
 SIGNOFF_JOBS ?= 8
 

@@ -14,7 +14,8 @@ CHECK_CORNERS        ?= SS TT FF
 CHECK_THREADS        ?= 4
 OPENROAD_CHECK       ?= openroad -no_init -exit -threads $(CHECK_THREADS)
 
-SIGNOFF_SCRIPTS       = scan-shift four-state final-pins clock-slew clock-skew final-vt-mix final-utilization
+SIGNOFF_SCRIPTS       = scan-shift four-state final-pins clock-slew clock-skew final-vt-mix final-utilization \
+                        liberty-ports
 
 export CHECK_THREADS
 

@@ -209,7 +209,7 @@ routed-picture: $(FINAL_DEF)
 # The whole run needs about 36 GB, so only one runs on the machine at a time.
 # The configuration of the threshold swaps then shows that they moved no
 # cell and changed no wire of the routed database.
-signoff: $(FINAL_V) $(FINAL_GDS)
+signoff: $(FINAL_V) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	  status=$$?; \
 	  signoff run $(LEAKAGE_CONFIG) --only frozen --out build/signoff/leakage || status=1; \

@@ -40,6 +40,19 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing models that make views writes, kept in views/
+[[rebuilt]]
+committed = "views/tamega_alf.lef"
+built     = "build/views/tamega_alf.lef"
+
+[[rebuilt]]
+committed = "views/tamega_alf_*.lib"
+built     = "build/views/tamega_alf_*.lib"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
