@@ -105,14 +105,82 @@ set faults_before [electrical_faults]
 set func_setup_before [lindex [dict get $slacks_before slow] 0]
 
 # ----------------------------------------------------------------------------
+# Thresholds
+# ----------------------------------------------------------------------------
+
+# Delay that one swap adds to a median stage at SS, from the Liberty tables
+# at 20 ps input slew and 2.88 fF load with the 5% late derate: 27.3 to
+# 33.3 ps from SLVT to LVT and 33.3 to 43.2 ps from LVT to RVT.
+set step_delay [dict create L 6.3 R 10.4]
+
+# This extraction read up to 4.0 ps (SS) and 6.8 ps (FF) more slack than
+# sign-off's at some endpoint within 150 ps of the worst on the routed block
+# (run leak-01), so every bound below carries that guard.
+set guard 7.0
+
+# A path through a swapped cell keeps one LVT to RVT step and the guard above
+# the worst path before the stage.
+set keep_slack [expr {$func_setup_before + [dict get $step_delay R] + $guard}]
+
+# ----------------------------------------------------------------------------
 # Cells that may change
 # ----------------------------------------------------------------------------
 
+# Paths near the worst of any scene keep every cell of their fan-in cones and
+# every load on those cones' nets, so that their delays and slews stay as
+# they are, whatever the extraction. Near means within two LVT to RVT steps
+# and the guard for setup, and within the guard for hold.
+proc cone_cells {scene delay floor} {
+  set ends {}
+  foreach path [find_timing_paths -scenes $scene -path_delay $delay -slack_max $floor \
+                  -group_path_count 10000000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set cells {}
+  foreach cell [get_fanin -to $ends -only_cells -flat] {
+    lappend cells [get_full_name $cell]
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
+        lappend cells [get_full_name [get_cells -of_objects $load]]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set near_cells [dict create]
+dict for {scene slacks} $slacks_before {
+  lassign $slacks setup hold
+  set setup_floor [expr {$setup + 2 * [dict get $step_delay R] + $guard}]
+  set hold_floor  [expr {$hold + $guard}]
+  foreach name [concat [cone_cells $scene max $setup_floor] [cone_cells $scene min $hold_floor]] {
+    dict set near_cells $name 1
+  }
+}
+
 # Every cell with a pin on a clock network stays as it is: tree buffers,
 # clock gates, SRAMs and the registers, whose clock pins load the leaves.
+# The timer's fan-out from the clock ports stops at the clock gates, so the
+# registers and the nets behind the gates are also found by their cells and
+# by the nets that the clock tree marked.
 set clock_cells [dict create]
 foreach inst [get_fanout -from [get_ports {clk ring_clk}] -only_cells] {
   dict set clock_cells [get_full_name $inst] 1
+}
+foreach inst [$block getInsts] {
+  set on_clock [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  if {$on_clock} {
+    dict set clock_cells [$inst getName] 1
+  }
 }
 
 # Name of a cell's master in another threshold flavour
@@ -128,12 +196,17 @@ proc master_in {master flavour} {
 
 set original [dict create]
 set fixed_cells 0
+set near_kept   0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
   set name [$inst getName]
   if {[dict exists $clock_cells $name] || [$inst isDoNotTouch]} {
     incr fixed_cells
+    continue
+  }
+  if {[dict exists $near_cells $name]} {
+    incr near_kept
     continue
   }
   if {[flavour_of $master] in {SL L}} {
@@ -151,20 +224,6 @@ proc flavour_counts {} {
   return $counts
 }
 set counts_before [flavour_counts]
-
-# ----------------------------------------------------------------------------
-# Thresholds
-# ----------------------------------------------------------------------------
-
-# Delay that one swap adds to a median stage at SS, from the Liberty tables
-# at 20 ps input slew and 2.88 fF load with the 5% late derate: 27.3 to
-# 33.3 ps from SLVT to LVT and 33.3 to 43.2 ps from LVT to RVT.
-set step_delay [dict create L 6.3 R 10.4]
-
-# A path through a swapped cell keeps one LVT to RVT step above the worst
-# path before the stage. That guard also covers the 4.5 ps by which this
-# extraction is more pessimistic than sign-off's at the worst path.
-set keep_slack [expr {$func_setup_before + [dict get $step_delay R]}]
 
 # ----------------------------------------------------------------------------
 # Swaps in batches
@@ -341,7 +400,9 @@ puts $report ""
 puts $report [format "%-28s %10.1f ps" "Keep slack after a swap" $keep_slack]
 puts $report [format "%-28s %10.1f ps" "Added by SLVT to LVT" [dict get $step_delay L]]
 puts $report [format "%-28s %10.1f ps" "Added by LVT to RVT" [dict get $step_delay R]]
+puts $report [format "%-28s %10.1f ps" "Guard for the extraction" $guard]
 puts $report [format "%-28s %10d" "Cells on clock paths or fixed" $fixed_cells]
+puts $report [format "%-28s %10d" "Cells near a worst path" $near_kept]
 puts $report [format "%-28s %10d to %d" "Slew, load and fanout faults" $faults_before $faults_after]
 puts $report ""
 puts $report [format "%-10s %10s %10s %10s %10s" Scene "Setup was" "Setup" "Hold was" "Hold"]
