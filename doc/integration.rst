@@ -12,23 +12,72 @@ Tamega-ALF integration notes
 Placement in the SoC
 ====================
 
-The block is one flat hard macro with one instance for each encoder core. Its
-sample bus faces the in-loop filter partition and its result stream faces the
-partition that takes the parameters. Both wide interfaces are on the north
-edge, on M5 and M7, in the pin order that is frozen with the outline. The
-ring, clock, reset and scan pins are on the west edge. Signals use M1 to M7
-inside the block. M8 and M9 carry its power grid, and its supply pins are on
-M9.
+The block is one flat hard macro, 219.24 by 146.88 um, with one instance
+for each encoder core. Its sample bus faces the in-loop filter partition
+and its result stream faces the partition that takes the parameters. Both
+wide interfaces are on the north edge, on M5 and M7, in the pin order that
+is frozen with the outline. The ring, clock, reset and scan pins are on the
+west edge. Signals use M2 to M7 inside the block and M1 only within the
+cells (see the floorplan section of the specification). M8 and M9 carry
+its power grid, and its supply pins are on M9.
+
+Views
+=====
+
+``make views`` builds the hand-off views from the final database into
+``build/views``, after ``make final gds`` has built the layout from the
+checkout. ``make signoff`` builds them too. The views are listed below.
+
+======================================  =========================================
+View                                    File in ``build/views``
+======================================  =========================================
+Layout                                  ``tamega_alf.gds``
+Abstract                                ``tamega_alf.lef`` (also in ``views/``)
+Timing models at SS, TT and FF          ``tamega_alf_SS.lib`` and so on (also in
+                                        ``views/``)
+Netlist                                 ``tamega_alf.v``
+Parasitics at SS, TT and FF             ``tamega_alf_SS.spef`` and so on
+Constraints for each mode and corner    ``tamega_alf_func_SS.sdc`` and so on
+Pin order                               ``pin_order.txt``
+======================================  =========================================
+
+The abstract is of class BLOCK. It holds the signal pins on their layers and
+edges, the VDD and VSS straps on M9 as supply pins, and obstructions over
+the whole block on every layer from M1 to M9. Each timing model was written
+with one corner loaded and no driving cell on the clock ports. The
+constraint views stand alone and carry the port budgets as numbers at their
+corner. The GDS, netlist and SPEF are not kept in the repository.
+
+The pin order file gives, for each group of pins, the edge, the span along
+it and the layers in turn. The sample bus takes the west and centre of the
+north edge (``smp_valid``, ``smp_ready``, the tag bits and then the
+deblocked and original samples interleaved in groups of ten), the result
+stream the east of the north edge (``res_valid``, ``res_ready``, then
+``res_data`` from bit 63 down), both on M5 and M7 in turn, and the scan,
+ring, reset and clock ports the upper part of the west edge, on M4 and M6.
 
 Clocks
 ======
 
 ``clk`` and ``ring_clk`` are asynchronous to each other and need no phase
-relation. The core's port registers are timed against the mean clock arrival
-at those registers, so the SoC budgets its paths to the sample bus and the
-result stream from the block's clock pin with the latency given in the
-timing views. ``ring_clk`` may stop while the ring is idle. ``clk`` must run
+relation. ``ring_clk`` may stop while the ring is idle. ``clk`` must run
 during ``rst_n`` for at least the minimum reset length.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The SoC therefore budgets its paths to the sample bus and the
+result stream from the block's clock pin plus that arrival, which the table
+gives for the final layout (sign-off command, run signoff-06). The timing
+models and the constraint views carry the same figures.
+
+================  =========  =========  =========
+Clock             SS         TT         FF
+================  =========  =========  =========
+``clk``           320 ps     237 ps     189 ps
+``ring_clk``      230 ps     170 ps     135 ps
+================  =========  =========  =========
+
+The tree's skew at the flip-flops is 20 ps at SS, and its slew is under
+60 ps at every pin at every corner.
 
 Resets
 ======
@@ -57,10 +106,40 @@ A configuration reaches the core within about ten ring cycles and takes
 effect at the next picture start. A picture in progress keeps the
 configuration it started with.
 
+Power
+=====
+
+The supply pins are the VDD and VSS straps on M9, 1.6 um wide. The static
+drop figure assumes that each rail is fed at 12 points, on its M9 strap
+nearest each point of a 50 um grid (25, 75, 125 and 175 um east by 25, 75
+and 125 um north), until the SoC's bump map is known. With the SRAMs at
+the requirements' 3 mW and 1.5 mW, the drop is given below with the power
+on the sustained workload at TT (run signoff-06).
+
+==================================  =========================================
+Figure                              Value
+==================================  =========================================
+Power at TT, workload               54.81 mW (SRAM views 38.64 mW)
+Leakage at TT                       0.967 mW (0.984 mW before recovery)
+Static IR drop, worst rail          2.25% (15.8 mV)
+==================================  =========================================
+
 Test
 ====
 
 The design has full scan in 16 chains. Chains 0 to 14 hold the ``clk``
 registers and chain 15 the ``ring_clk`` registers. In shift mode ``scan_en``
 is 1 and both clocks run at 100 MHz. Every clock gate passes the clock while
-``scan_en`` is 1.
+``scan_en`` is 1. The ``scan_out`` pins are 0 while ``scan_en`` is 0.
+
+Estimates and what was not run
+==============================
+
+The SRAMs have typical-only views, so every timing figure of a path through
+an SRAM, their power and the static drop are estimates. The drop also rests
+on the assumed feed points above. The flow's own LVS target fails as
+installed and was not run. The kit has no LVS deck, so the sign-off
+command's LVS check traces the GDS's metal and vias to the cells' pins and
+extracts no device. At the sample and result ports the timing models agree
+with the flat layout's timing within the specification's tolerance at every
+corner, worst +0.70 ps (``make liberty-ports``, run signoff-06).

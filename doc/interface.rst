@@ -32,7 +32,7 @@ ring_update        in   1      ring_clk  copy the ring to the shadow, load statu
 ring_so            out  1      ring_clk  ring serial output
 scan_en            in   1      .         scan shift enable, 0 in functional mode
 scan_in            in   16     .         scan chain inputs
-scan_out           out  16     .         scan chain outputs
+scan_out           out  16     .         scan chain outputs, 0 while scan_en is 0
 =================  ===  =====  ========  ==============================================
 
 A transfer on a valid/ready interface completes at a rising clk edge where

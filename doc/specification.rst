@@ -210,6 +210,78 @@ ports against ``ring_clk``. The two resets and the two crossings of the
 configuration handshake are bounded by a maximum delay of one period of the
 capturing clock, with no hold check, because their synchronizers take them.
 
+Hold is repaired at the FF corner with 10 ps of uncertainty and a margin of
+8 ps on top. Repair works on estimated wires, and sign-off times extracted
+ones. Over the 15,029 endpoints that repair left within 30 ps at FF in run
+route-04, the hold slack of the extracted layout was at most 8.0 ps below
+the global-route estimate (median 0, 99th percentile 3.3 ps), so the margin
+is that loss. The worst hold slack at FF of the flow's extraction and of
+the sign-off command agreed within 1 ps (route-03 +12.0 ps against
+signoff-03 +11.5 ps).
+
+Leakage recovery
+----------------
+
+After detailed routing, cells are swapped to a higher-threshold flavour of
+the same footprint, SLVT to LVT and then LVT to RVT, so no cell moves and no
+wire changes. Cells with a pin on a clock net or a sequential master (tree
+buffers, clock gates, registers and SRAMs) and the port buffers keep their
+flavour. The choice is made on extracted parasitics in both modes at SS and
+FF. At SS, with 20 ps of input slew and a 2.88 fF load, a median stage
+takes 27.3 ps in SLVT, 33.3 ps in LVT and 43.2 ps in RVT, so with the 5%
+late derate one swap adds about 6.3 ps (SLVT to LVT) or 10.4 ps (LVT to
+RVT). The stage's extraction read up to 4.0 ps (SS) and 6.8 ps (FF) more
+slack than the sign-off command's at some endpoints of the routed block
+(run leak-01), so its bounds carry a guard of 7 ps. Every path through a
+swapped cell must keep the worst setup slack before the stage plus one LVT
+to RVT step and the guard, and a cell is tried only where its slack also
+covers its own swap. The fan-in cone of every endpoint within two LVT to
+RVT steps and the guard of its mode and corner's worst setup slack, or
+within the guard of its worst hold slack, keeps every cell and every load
+on its nets, so that the delays and slews of those paths cannot change.
+The worst setup and hold slack of each mode and corner must not fall below
+its value before the stage, and a swap that lowers one, or adds a slew,
+load or fanout fault, is taken back. The sign-off command's frozen check,
+in a configuration of its own with the same limits, shows that the stage
+changed cell masters alone.
+
+Clock tree
+==========
+
+Each clock has one tree of LVT buffers (BUFx4 to BUFx12), built at the SS
+corner with a skew bound of 30 ps and a slew aim of 45 ps. The clock gates
+sit in the tree like buffers, and their branches are balanced with the rest.
+The SRAM clock pins are kept off the tree while it is built, because the
+tree builder would give them a tree of their own, clocked far from their
+registers. Each SRAM then gets a BUFx12 of its own, a sibling of the
+ungated leaf buffer nearest to it, placed halfway between that buffer and
+the SRAM's clock pin, so that the SRAM is clocked with the registers of
+that branch and neither wire grows long.
+
+The slew on clock paths is limited to 60 ps at every corner and mode
+(``set_max_transition -clock_path``). The sign-off command holds the clock
+pins of an ASAP7 design to 60 ps at TT. The buffers' own transitions are
+1.32 to 1.53 times longer at SS than at TT, but the wire's share of a slew
+is the same at every corner, because the platform has one set of RC rules,
+so no SS figure above 60 ps bounds the TT slew of a wire-dominated net. The
+limit is therefore the TT figure itself, applied at every corner, and the
+tree is built to meet it at SS. The project's clock slew script reads the
+slew at every pin of both trees (buffers, clock gates, SRAM and flip-flop
+clock pins) at each corner and mode of the final layout.
+
+The clock figures of the final layout at SS are given below (run
+signoff-06). Insertion delay and skew are the sign-off command's figures,
+and the slew is the clock slew script's.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+clk insertion delay, mean       320 ps
+clk skew at the flip-flops      19.6 ps
+ring_clk insertion delay, mean  230 ps
+Worst clock path slew           47.4 ps
+==============================  ==============================================
+
 Floorplan
 =========
 
@@ -237,8 +309,10 @@ flush with the south edge. The ring, clock, reset and scan pins are on the
 west edge. Soft placement blockages cover the macro halos and the narrow
 channels along the die edge, never the channels of the fold and ESAO units.
 The pins of the two wide interfaces are on M5 and M7 in the order of the
-pin-order file, which is frozen with the outline. Signals route on M1 to
-M7. The power grid has M1 and M2 rails, M5 and M6 stripes, M7 straps that
+pin-order file, which is frozen with the outline. Signals route on M2 to
+M7, inside the M1 to M7 range that the requirements give, because the
+platform defines no routing tracks on M1, which holds only the cells' pins
+and the rails. Clocks route on M4 to M7. The power grid has M1 and M2 rails, M5 and M6 stripes, M7 straps that
 join M6 to M8, and an M8 and M9 mesh, with the supply pins on M9. For the
 drop analysis the block is fed at points on its M9 straps on a 50 um grid,
 an assumption until integration gives the SoC's bump map.
@@ -267,7 +341,61 @@ The design has full scan in 16 chains. Chains 0 to 14 hold the ``clk``
 registers, balanced to within 10%, and chain 15 holds the ``ring_clk``
 registers, so no chain crosses clocks. No chain ends on a synchronizer's
 first stage. Flip-flops are swapped for SDFH cells after the floorplan and
-stitched by location after the first global placement. Every clock gate has
-its test enable on ``scan_en``.
+stitched by location after the first global placement. Once the clock tree
+stands, the chains are stitched again along its leaves: each chain takes a
+band of whole leaf nets from north to south, walks them in four strips, and
+visits every flip-flop of a leaf before the next. A shift between two leaves
+sees their skew and most such links need hold buffers, while a shift within
+a leaf needs almost none. Every clock gate has its test enable on
+``scan_en``. Each ``scan_out`` pin is driven through an AND gate with
+``scan_en``, so that it stays at 0 in functional mode, where the last
+flip-flop of a chain may hold data that no reset clears.
+
+Hand-off views
+==============
+
+``make views`` writes the views below from the final database into
+``build/views``. The abstract and the three timing models are also kept in
+``views/``, and each whole sign-off run compares them with the ones just
+built.
+
+======================================  =====================================
+View                                    File
+======================================  =====================================
+Layout                                  ``tamega_alf.gds``
+Abstract (size, pins, obstructions)     ``tamega_alf.lef``
+Timing models at SS, TT and FF          ``tamega_alf_SS.lib`` and so on
+Netlist                                 ``tamega_alf.v``
+Parasitics at SS, TT and FF             ``tamega_alf_SS.spef`` and so on
+Constraints by mode and corner          ``tamega_alf_func_SS.sdc`` and so on
+Pin order                               ``pin_order.txt``
+======================================  =====================================
+
+Each timing model is written in a session with one corner loaded, from the
+functional constraints with no driving cell on the clock ports, because a
+model counts that cell into every arc. The constraint views stand alone:
+the port budgets' reference to the mean clock arrival is resolved to the
+arrival at that corner, late for the maximum delays and early for the
+minimum ones, so there is one file for each mode and corner. The platform
+has one set of RC rules, so the three parasitic views are equal.
+
+The timing models are compared with flat timing of the routed layout at
+each corner. Both are timed from the same extracted parasitics and the same
+functional constraints, with ``clk`` an ideal edge. For an input whose data
+reaches the port at time A and leaves a flat slack S, the block needs
+T - A - S before the clock edge (T is the 889 ps period), which is the
+delay from the port to its register, less the clock arrival there, plus
+its setup time, and that is what the model's setup arc gives at the port's
+slew. The model leaves clock uncertainty to the integrating design, so the
+flat slack is taken without it. For an output, the clock-to-output arc
+equals the flat delay from the clock port to the output pin at the same
+load, read without derates, since the model carries none on these arcs.
+Both sides rest on the same delay calculation and differ only where the
+model's tables are interpolated, which a quadratic through neighbouring
+index points puts below 0.15 ps. An arc may therefore lie at most 0.5 ps
+below flat timing, where it would promise the integrator time that the
+block does not give. It may lie up to 5 ps above it, which costs the
+integrator under 1% of the period and is still far below the error of a
+wrong corner or a missing derate (tens of ps).
 
 .. include:: spec/verification.rst
