@@ -13,3 +13,7 @@ route-02,rtl L=18,5_3_fill (extracted; port buffers removed by repair),14.7,0.0,
 route-03,rtl L=18,5_3_fill (extracted),16.2,0.0,12.0,0,0,11474.2,76776,58.23
 signoff-03,rtl L=18,sign-off PASS,20.7,0.0,11.5,0,0,11474.2,76776,58.23
 signoff-04,"rtl L=18, commit 4626721, clean checkout",sign-off PASS; own four-state run fails,20.7,0.0,11.5,0,0,11474.2,76776,58.23
+route-04,"rtl L=18, commit 7a076df",5_3_fill (extracted; chains along leaves; hold margin 8 ps),25.0,0.0,8.1,0,0,10966.7,69957,56.61
+signoff-05,"rtl L=18, commit c387969",sign-off PASS; first leakage stage lost setup in sign-off timing,30.6,0.0,7.8,0,0,10966.7,69957,56.61
+leak-01,"rtl L=18, commit f391c26",5_4_fill after leakage recovery (sign-off timing),32.2,0.0,7.9,0,0,10966.7,69957,56.61
+signoff-06,"rtl L=18, commit f391c26, empty build folder",sign-off PASS; every own script passing,32.2,0.0,7.9,0,0,10966.7,69957,56.61
