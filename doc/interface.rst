@@ -270,6 +270,21 @@ boundary. The core then reloads the configuration from the shadow, clears the
 ESAO statistics (204 cycles), and discards beats until a start beat. The
 status counts return to 0. ``rst_n`` does not disturb the ring or the shadow.
 
+Counting the first rising edge of ``clk`` that samples ``rst_n`` high as edge
+1, ``smp_ready`` is 0 at edges 1 to 211. Its port register loads 1 at edge
+211, so ``smp_ready`` is first 1 at edge 212, the first edge at which a beat
+can be taken. The synchronizer takes edges 1 and 2, the port stage edge 3 and
+the core stage edges 4 and 5. The ESAO clear runs from edge 6 to edge 209, and
+the core leaves its initial state at edge 210. This holds after a reset of at
+least the minimum length given below, in functional mode with ``ring_clk`` at
+200 MHz, provided that ``ring_rst_n`` is high at every rising edge of ``clk``
+from edge 100 to edge 212. The configuration reload then ends within the
+clear, whether or not a transfer was in flight when the reset began, and
+``smp_valid`` and ``res_ready`` have no effect on it. A ring reset seen at any
+of those edges can delay ``smp_ready`` until the reload has been committed.
+Where ``rst_n`` rises close to a rising edge of ``clk``, either that edge or
+the next may be the first to sample it high.
+
 5.2 Ring reset
 --------------
 

@@ -23,6 +23,14 @@ module tamega_alf_tb;
   localparam int          RING_FIRST_EDGE   = 4;
   localparam logic [15:0] START_TAG         = 16'h0001;
   localparam int          ESAO_CLEAR_CYCLES = 204;
+
+  // smp_ready loads 1 at edge 211 after rst_n rises (synchronizer 2, port stage 1, core stage 2,
+  // ESAO clear 204, init mode exit 1, ready register 1) and is first seen 1 at the next edge
+  localparam int          FIRST_READY_EDGE  = 212;
+
+  // The configuration reload ends within the clear only if ring_rst_n is high from this edge on
+  localparam int          RING_SETTLED_EDGE = 100;
+
   localparam longint      STALL_CYCLES      = 200000;
   localparam longint      RUN_CYCLES        = 60000000;
   localparam logic [63:0] DEFAULT_CONFIG    = {2'b00, 3'd7, 3'd7, 16'd32, 16'd64, 12'd2160, 12'd3840};
@@ -141,6 +149,8 @@ module tamega_alf_tb;
   int          core_low_edges;
   int          core_high_edges;
   bit          core_reset_done;
+  int          core_reset_length;
+  bit          ring_settled;
   int          ring_low_edges;
   bit          in_message;
   int          message_length;
@@ -517,10 +527,15 @@ module tamega_alf_tb;
       core_low_edges++;
       core_high_edges = 0;
     end else begin
-      if (core_low_edges > 0) core_reset_done = 1'b1;
+      if (core_low_edges > 0) begin
+        core_reset_done   = 1'b1;
+        core_reset_length = core_low_edges;
+        ring_settled      = 1'b1;
+      end
       core_low_edges = 0;
       core_high_edges++;
     end
+    if (core_high_edges >= RING_SETTLED_EDGE && ring_rst_n !== 1'b1) ring_settled = 1'b0;
 
     smp_transfer = smp_valid === 1'b1 && smp_ready === 1'b1;
     res_transfer = res_valid === 1'b1 && res_ready === 1'b1;
@@ -535,6 +550,16 @@ module tamega_alf_tb;
         fail($sformatf("a result word was taken at rising edge %0d of rst_n low", core_low_edges));
       if (core_reset_done && core_low_edges == 0 && core_high_edges <= ESAO_CLEAR_CYCLES && smp_transfer)
         fail($sformatf("a sample beat was taken %0d edges after rst_n rose, within the ESAO clear", core_high_edges));
+
+      // First smp_ready after a reset of at least the minimum length
+      if (core_reset_done && core_low_edges == 0 && core_reset_length >= CORE_RESET_MIN) begin
+        if (core_high_edges < FIRST_READY_EDGE && smp_ready !== 1'b0)
+          fail($sformatf("smp_ready is %b at rising edge %0d after rst_n rose, before edge %0d",
+                         smp_ready, core_high_edges, FIRST_READY_EDGE));
+        if (core_high_edges == FIRST_READY_EDGE && ring_settled && smp_ready !== 1'b1)
+          fail($sformatf("smp_ready is %b at rising edge %0d after rst_n rose, where it must first be 1",
+                         smp_ready, FIRST_READY_EDGE));
+      end
       if (result_pending && core_low_edges == 0 && core_high_edges > 0) begin
         if (res_valid !== 1'b1) fail("res_valid fell before its word was taken");
         if (res_data !== result_pending_data)
@@ -1414,6 +1439,8 @@ module tamega_alf_tb;
     core_low_edges      = 0;
     core_high_edges     = 0;
     core_reset_done     = 1'b0;
+    core_reset_length   = 0;
+    ring_settled        = 1'b0;
     ring_low_edges      = 0;
     in_message          = 1'b0;
     messages_done       = 0;

@@ -99,6 +99,10 @@ No beat and no word is taken at the fifth or    Core reset, Minimum lengths
 a later rising edge of ``rst_n`` low
 No beat is taken at the first 204 rising        Core reset, Flow control
 edges after ``rst_n`` rises (ESAO clear)
+``smp_ready`` is 0 before, and 1 at, the        Core reset
+first edge at which section Core reset lets a
+beat be taken, after every reset that meets
+the condition given there
 ``smp_ready`` and ``res_valid`` are never       Ports
 unknown, and ``res_data`` is known while
 ``res_valid`` is 1
@@ -271,10 +275,6 @@ core reset                      first four rising edges of ``rst_n`` low
                                 the edge at which the port registers load 0)
 Ring chain after a ring reset   the register map defaults in [63:0] and 0 in
                                 [95:64]
-First beat after ``rst_n``      no beat at the first 204 rising edges after
-                                ``rst_n`` rises; the design first raises
-                                ``smp_ready`` at edge 212, which is not
-                                checked
 Status delay                    64 ring cycles
 Reset falling during a          the old configuration is required only where
 transfer                        ``ring_rst_n`` falls before the ``ring_clk``
