@@ -411,16 +411,19 @@ cannot name them alone.
 Mutants
 -------
 
-The mutant check was run with the command below. It caught 28 of the 30
-mutants drawn over all modules (93.3%) and 19 of the 20 drawn in control
-logic (95.0%), where the run before the new cases caught 27 (90.0%) and 18
-(90.0%).
+The mutant check was last run with the bench and coverage by the command
+below. It caught 29 of the 30 mutants drawn over all modules (96.7%) and 19
+of the 20 drawn in control logic (95.0%). The run before the check of the
+first ``smp_ready`` after a reset caught 28 (93.3%) and 19 (95.0%), and the
+run before the new cases 27 (90.0%) and 18 (90.0%).
 
 .. code-block:: sh
 
-   signoff run signoff/tamega_alf.toml --only mutants -j 4 --out build/cov/mut
+   signoff run signoff/tamega_alf.toml --only lock,design,bench,coverage,mutants \
+       -j 4 --out build/signoff/function
 
-The survivors of the earlier run are listed below with their outcome.
+The survivors of the earlier runs are listed below with their outcome. The
+two mutants marked equivalent are the only survivors of the last run.
 
 .. list-table::
    :header-rows: 1
@@ -443,13 +446,14 @@ The survivors of the earlier run are listed below with their outcome.
        picture reads a row before it is written, and the result words of
        that picture differ.
    * - ``core_reset``, ``port_rst_delayed`` stuck at 0
-     - Survives. The core then leaves reset one cycle after the port
-       registers instead of two, and the only change at the ports is that
-       ``smp_ready`` first rises at the 211th rising edge of ``clk`` after
-       ``rst_n`` rises instead of the 212th. Section Core reset of the port
-       interface document gives the ESAO clear of 204 cycles but not the
-       cycle at which ``smp_ready`` may rise, so the testbench checks only
-       that no beat is taken in the first 204 edges, and both designs pass.
+     - Caught by ``test=one_ctu``, which stops with ``smp_ready is 1 at
+       rising edge 211 after rst_n rose, before edge 212``. The core then
+       leaves reset one cycle after the port registers instead of two, and
+       the only change at the ports is that ``smp_ready`` is first 1 one
+       edge early. Section Core reset of the port interface document now
+       gives that edge and its condition, and the testbench checks it after
+       every reset that meets the condition. With the mutant applied by
+       hand, all twelve runs stop with the same message.
    * - ``sram_128x64`` in the solver, ``ce`` stuck at 1
      - Equivalent. No write enable is 1 without ``ce``, so the mutant adds
        only reads. The fit samples the read data only in the cycle after an
