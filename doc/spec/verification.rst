@@ -354,14 +354,15 @@ merges the runs:
 
 Both bars are 90%. The figures are listed below, before the cases
 malformed_rows, edge_widths and dark_ctu, the two slow sinks of
-``test=backpressure`` and the exclusions were added, and after.
+``test=backpressure`` and the exclusions were added, after them, and at
+the current RTL and testbench (the run of the mutant command below).
 
-==========  ===========================  ===========================
-Measure     Before                       After
-==========  ===========================  ===========================
-Lines       98.63% (2091 of 2120)        99.76% (2093 of 2098)
-Branches    96.42% (888 of 921)          99.56% (904 of 908)
-==========  ===========================  ===========================
+==========  =====================  =====================  =====================
+Measure     Before                 After                  Current
+==========  =====================  =====================  =====================
+Lines       98.63% (2091 of 2120)  99.76% (2093 of 2098)  99.72% (2121 of 2127)
+Branches    96.42% (888 of 921)    99.56% (904 of 908)    99.46% (917 of 922)
+==========  =====================  =====================  =====================
 
 Before, the points missed were in ``win_fetch`` (13 width codes of the last
 word of a row), ``solver`` (10 branch arms of the merge and of the result
@@ -400,12 +401,14 @@ mode case
 ``T_HEADER``                     header state is entered
 ``solver_fit``, default of the   the states it would cover are handled by the
 state case under an issue        outer case
+``solver``, last arm of the      the component count runs from 0 to 2 and
+``alf_on`` select                never reaches 3
 ``solver_fit``, left shift of    a statistic of at least 2^38 needs about 16
 the distortion                   bright, textured CTUs in one fit, more than the
                                  bench's time allows
 ===============================  ==============================================
 
-The first three share their line text with reached points, so an exclusion
+The first four share their line text with reached points, so an exclusion
 cannot name them alone.
 
 Mutants
