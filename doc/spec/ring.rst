@@ -155,36 +155,45 @@ A reset may set an acknowledge only on the side that holds no data. The outcome
 of each reset and request that meet is listed below. A phase is that of the
 configuration transfer when the reset is seen in its own domain.
 
-==================================  ==========================================
-Case                                Outcome
-==================================  ==========================================
-Ring reset alone, idle              Nothing is sent. The pending flag is
-                                    clear and ``cfg_loaded`` is 1, so the
-                                    defaults never reach the core.
-Ring reset alone, from the request  No commit where the ring reset view
-to the commit                       arrives by the commit edge, as it does for
-                                    every capture taken after ``ring_rst_n``
-                                    falls. The view also sets the
-                                    acknowledge, and ``ring_rst`` clears the
-                                    request.
-Ring reset alone, acknowledged,     The commit has been made and stays.
-return or ring wait
-Ring reset alone with a shadow      The pending shadow is lost, because the
-pending                             ring reset returns the shadow to its
-                                    defaults, and the core keeps its
-                                    configuration.
-Core reset alone, any phase         A capture in progress is dropped and the
-                                    request is answered. The reload then sends
-                                    the shadow, and ``cfg_loaded`` rises at its
-                                    commit.
-Both resets                         The reload carries the defaults.
-``ring_update`` during a transfer   The next transfer sends the new shadow.
-``ring_update`` during a reload     The reload, or the transfer after it,
-                                    sends the new shadow.
-Ring reset during a reload          The reload is sent again after the ring
-                                    reset and carries the defaults.
-Core reset during a reload          The reload starts again after the reset.
-==================================  ==========================================
++------------------------------------+---------------------------------------------+
+| Case                               | Outcome                                     |
++====================================+=============================================+
+| Ring reset alone, idle             | Nothing is sent. The pending flag is        |
+|                                    | clear and ``cfg_loaded`` is 1, so the       |
+|                                    | defaults never reach the core.              |
++------------------------------------+---------------------------------------------+
+| Ring reset alone, from the request | No commit where the ring reset view         |
+| to the commit                      | arrives by the commit edge, as it does for  |
+|                                    | every capture taken after ``ring_rst_n``    |
+|                                    | falls. The view also sets the               |
+|                                    | acknowledge, and ``ring_rst`` clears the    |
+|                                    | request.                                    |
++------------------------------------+---------------------------------------------+
+| Ring reset alone, acknowledged,    | The commit has been made and stays.         |
+| return or ring wait                |                                             |
++------------------------------------+---------------------------------------------+
+| Ring reset alone with a shadow     | The pending shadow is lost, because the     |
+| pending                            | ring reset returns the shadow to its        |
+|                                    | defaults, and the core keeps its            |
+|                                    | configuration.                              |
++------------------------------------+---------------------------------------------+
+| Core reset alone, any phase        | A capture in progress is dropped and the    |
+|                                    | request is answered. The reload then sends  |
+|                                    | the shadow, and ``cfg_loaded`` rises at its |
+|                                    | commit.                                     |
++------------------------------------+---------------------------------------------+
+| Both resets                        | The reload carries the defaults.            |
++------------------------------------+---------------------------------------------+
+| ``ring_update`` during a transfer  | The next transfer sends the new shadow.     |
++------------------------------------+---------------------------------------------+
+| ``ring_update`` during a reload    | The reload, or the transfer after it,       |
+|                                    | sends the new shadow.                       |
++------------------------------------+---------------------------------------------+
+| Ring reset during a reload         | The reload is sent again after the ring     |
+|                                    | reset and carries the defaults.             |
++------------------------------------+---------------------------------------------+
+| Core reset during a reload         | The reload starts again after the reset.    |
++------------------------------------+---------------------------------------------+
 
 After either reset the core captures only once its acknowledge has fallen,
 which needs the request seen low, and the ring raises a request only once it

@@ -137,16 +137,16 @@ Working store
 The working store holds the statistic and factors of the fit in progress and
 the dD and pair costs of the merge. Its map is given below.
 
-=========  =====  ============================================================
-Words      Count  Contents
-=========  =====  ============================================================
-0 to 53    54     group sums of the 54 terms, raw, 64 bits
-54 to 89   36     L(i, j) for 1 <= j < i <= 8, at 54 + i(i-1)/2 + j, 32 bits
-                  sign-extended
-90 to 105  16     dD of the group that starts at region r, at 90 + r
-106 to     15     merge cost of the pair whose left group starts at r,
-120               at 106 + r
-=========  =====  ============================================================
+==========  =====  ===========================================================
+Words       Count  Contents
+==========  =====  ===========================================================
+0 to 53     54     group sums of the 54 terms, raw, 64 bits
+54 to 89    36     L(i, j) for 1 <= j < i <= 8, at 54 + i(i-1)/2 + j, 32 bits
+                   sign-extended
+90 to 105   16     dD of the group that starts at region r, at 90 + r
+106 to 120  15     merge cost of the pair whose left group starts at r,
+                   at 106 + r
+==========  =====  ===========================================================
 
 Words 121 to 127 are unused. The fit engine owns the port while it is busy,
 and the merge control uses it only between fits, so they never meet. The

@@ -203,18 +203,19 @@ Every memory port serves at most one request in a cycle. The requests of each
 port and the rule that keeps them apart are listed below. An assertion in
 each unit checks that at most one request reaches a port in any cycle.
 
-============  ======================  ==========================================
-Memory        Requests                Rule
-============  ======================  ==========================================
-u_corr_mem0   fold read, fold write,  fold reads on even steps, writes on odd
-u_corr_mem1   solver read             steps; the solver reads only while the
-                                      fold engine is idle
-u_esao_mem0   centre read, centre     centre read and write two cycles apart in
-u_esao_mem1   write, clear pass,      each period; the clear pass and the
-              solver read, solver     solver run only while no centre is in
-              clear                   flight; a solver clear is never followed
-                                      by a read in the next cycle
-============  ======================  ==========================================
++-------------+------------------------+-------------------------------------------+
+| Memory      | Requests               | Rule                                      |
++=============+========================+===========================================+
+| u_corr_mem0 | fold read, fold write, | fold reads on even steps, writes on odd   |
+|             | solver read            | steps; the solver reads only while the    |
+| u_corr_mem1 |                        | fold engine is idle                       |
++-------------+------------------------+-------------------------------------------+
+| u_esao_mem0 | centre read, centre    | centre read and write two cycles apart in |
+|             | write, clear pass,     | each period; the clear pass and the       |
+| u_esao_mem1 | solver read, solver    | solver run only while no centre is in     |
+|             | clear                  | flight; a solver clear is never followed  |
+|             |                        | by a read in the next cycle               |
++-------------+------------------------+-------------------------------------------+
 
 After ``flush`` no centre is popped, and the centres already popped finish
 their accumulation and their ESAO writes within five cycles.

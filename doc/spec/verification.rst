@@ -85,43 +85,56 @@ The checks below run in every run from the first reset on. Nothing is judged
 before the first reset has reached the port registers, so a run may start
 from any state.
 
-==============================================  ==============================
-Check                                           Rule
-==============================================  ==============================
-Every word taken equals the next expected word  Result words, Message order
-No word is taken where none is expected         Message order, Core reset
-Every message starts with a HEADER, holds no    Word format, Message order
-second HEADER, and its TRAILER counts the
-words of the message and carries the HEADER's
-picture number
-Every word type is one of the listed types      Word format
-No beat and no word is taken at the fifth or    Core reset, Minimum lengths
-a later rising edge of ``rst_n`` low
-No beat is taken at the first 204 rising        Core reset, Flow control
-edges after ``rst_n`` rises (ESAO clear)
-``smp_ready`` is 0 before, and 1 at, the        Core reset
-first edge at which section Core reset lets a
-beat be taken, after every reset that meets
-the condition given there
-``smp_ready`` and ``res_valid`` are never       Ports
-unknown, and ``res_data`` is known while
-``res_valid`` is 1
-``res_valid`` stays 1 and ``res_data`` stays    Ports (valid/ready rule)
-unchanged until the word is taken
-``smp_ready``, ``res_valid`` and ``res_data``   Core reset
-change only at a rising edge of ``clk``, and
-``ring_so`` only at a rising edge of
-``ring_clk``
-``ring_so`` is 0 from the fifth rising edge of  Ring reset
-``ring_rst_n`` low
-The old chain read back holds the word last     Operation, Register map
-written in bits [63:0] and 0 in [95:88]
-The chain read after ``ring_rst_n`` holds the   Ring reset, Register map
-defaults of the register map and 0 status
-``pictures_done`` equals the messages taken     Register map, Core reset
-since ``rst_n``, and ``tag_errors`` the tag
-errors sent since ``rst_n``
-==============================================  ==============================
++------------------------------------------------+-----------------------------+
+| Check                                          | Rule                        |
++================================================+=============================+
+| Every word taken equals the next expected word | Result words, Message order |
++------------------------------------------------+-----------------------------+
+| No word is taken where none is expected        | Message order, Core reset   |
++------------------------------------------------+-----------------------------+
+| Every message starts with a HEADER, holds no   | Word format, Message order  |
+| second HEADER, and its TRAILER counts the      |                             |
+| words of the message and carries the HEADER's  |                             |
+| picture number                                 |                             |
++------------------------------------------------+-----------------------------+
+| Every word type is one of the listed types     | Word format                 |
++------------------------------------------------+-----------------------------+
+| No beat and no word is taken at the fifth or   | Core reset, Minimum lengths |
+| a later rising edge of ``rst_n`` low           |                             |
++------------------------------------------------+-----------------------------+
+| No beat is taken at the first 204 rising       | Core reset, Flow control    |
+| edges after ``rst_n`` rises (ESAO clear)       |                             |
++------------------------------------------------+-----------------------------+
+| ``smp_ready`` is 0 before, and 1 at, the       | Core reset                  |
+| first edge at which section Core reset lets a  |                             |
+| beat be taken, after every reset that meets    |                             |
+| the condition given there                      |                             |
++------------------------------------------------+-----------------------------+
+| ``smp_ready`` and ``res_valid`` are never      | Ports                       |
+| unknown, and ``res_data`` is known while       |                             |
+| ``res_valid`` is 1                             |                             |
++------------------------------------------------+-----------------------------+
+| ``res_valid`` stays 1 and ``res_data`` stays   | Ports (valid/ready rule)    |
+| unchanged until the word is taken              |                             |
++------------------------------------------------+-----------------------------+
+| ``smp_ready``, ``res_valid`` and ``res_data``  | Core reset                  |
+| change only at a rising edge of ``clk``, and   |                             |
+| ``ring_so`` only at a rising edge of           |                             |
+| ``ring_clk``                                   |                             |
++------------------------------------------------+-----------------------------+
+| ``ring_so`` is 0 from the fifth rising edge of | Ring reset                  |
+| ``ring_rst_n`` low                             |                             |
++------------------------------------------------+-----------------------------+
+| The old chain read back holds the word last    | Operation, Register map     |
+| written in bits [63:0] and 0 in [95:88]        |                             |
++------------------------------------------------+-----------------------------+
+| The chain read after ``ring_rst_n`` holds the  | Ring reset, Register map    |
+| defaults of the register map and 0 status      |                             |
++------------------------------------------------+-----------------------------+
+| ``pictures_done`` equals the messages taken    | Register map, Core reset    |
+| since ``rst_n``, and ``tag_errors`` the tag    |                             |
+| errors sent since ``rst_n``                    |                             |
++------------------------------------------------+-----------------------------+
 
 The status is read 64 ring cycles after the last message, since it is copied
 to the ring only about every 30 ring cycles. To read it, the host pulses
@@ -264,22 +277,22 @@ Values the documents leave open
 Where the port interface document gives no figure, the testbench uses the
 values below.
 
-==============================  ============================================
-Value                           Choice
-==============================  ============================================
-Commit after ``ring_update``    the next beat waits 24 ring cycles, which
-                                covers a transfer that waits behind another
-Transfers at the start of a     beats and words may still be taken at the
-core reset                      first four rising edges of ``rst_n`` low
-                                (two synchronizer stages, the port stage and
-                                the edge at which the port registers load 0)
-Ring chain after a ring reset   the register map defaults in [63:0] and 0 in
-                                [95:64]
-Status delay                    64 ring cycles
-Reset falling during a          the old configuration is required only where
-transfer                        ``ring_rst_n`` falls before the ``ring_clk``
-                                edge that samples ``ring_update``
-==============================  ============================================
+======================================  ============================================
+Value                                   Choice
+======================================  ============================================
+Commit after ``ring_update``            the next beat waits 24 ring cycles, which
+                                        covers a transfer that waits behind another
+Transfers at the start of a core reset  beats and words may still be taken at the
+                                        first four rising edges of ``rst_n`` low
+                                        (two synchronizer stages, the port stage and
+                                        the edge at which the port registers load 0)
+Ring chain after a ring reset           the register map defaults in [63:0] and 0 in
+                                        [95:64]
+Status delay                            64 ring cycles
+Reset falling during a transfer         the old configuration is required only where
+                                        ``ring_rst_n`` falls before the ``ring_clk``
+                                        edge that samples ``ring_update``
+======================================  ============================================
 
 The rule that ``smp_ready`` is 0 from a picture's last beat until its message
 has been handed to the result interface is not checked at the ports, since
@@ -370,43 +383,50 @@ words), ``smp_if`` (7 region map entries and region steps) and
 ``solver_fit`` (3). The exclusions in the sign-off configuration leave out
 code that no input reaches, with the reasons below.
 
-==============================  ==================================================
-Code left out                   Reason
-==============================  ==================================================
-``solver``, the arms of         A left or right pair cost is computed only after a
-``group_count != 5'd1`` after   merge that leaves a neighbour group, so at least
-the pair costs and after a      two groups remain there. A merge that starts at
-merge                           region 0 and ends at region 15 leaves exactly one.
-``solver``, the arm of          The clear pass runs only after a reset or on the
-``!esao_busy`` that waits in    solver's own request, and both end before a
-``T_ABORT_WAIT``                picture can begin, so an aborted picture never
-                                finds it running.
-``solver_fit``, the hold arm    The clock of the tap register is gated by the
-of the tap register             reset, the singular stop and ``round_valid``, so
-                                with ``scan_en`` at 0 the hold arm never runs.
-``win_fetch``, width codes 8,   A luma frame of 8 to 64 samples gives an odd code
-10, 12 and 14                   and a chroma frame of 4 to 32 samples a code of 7
-                                or less.
-==============================  ==================================================
++-------------------------------+----------------------------------------------------+
+| Code left out                 | Reason                                             |
++===============================+====================================================+
+| ``solver``, the arms of       | A left or right pair cost is computed only after a |
+| ``group_count != 5'd1`` after | merge that leaves a neighbour group, so at least   |
+| the pair costs and after a    | two groups remain there. A merge that starts at    |
+| merge                         | region 0 and ends at region 15 leaves exactly one. |
++-------------------------------+----------------------------------------------------+
+| ``solver``, the arm of        | The clear pass runs only after a reset or on the   |
+| ``!esao_busy`` that waits in  | solver's own request, and both end before a        |
+| ``T_ABORT_WAIT``              | picture can begin, so an aborted picture never     |
+|                               | finds it running.                                  |
++-------------------------------+----------------------------------------------------+
+| ``solver_fit``, the hold arm  | The clock of the tap register is gated by the      |
+| of the tap register           | reset, the singular stop and ``round_valid``, so   |
+|                               | with ``scan_en`` at 0 the hold arm never runs.     |
++-------------------------------+----------------------------------------------------+
+| ``win_fetch``, width codes 8, | A luma frame of 8 to 64 samples gives an odd code  |
+| 10, 12 and 14                 | and a chroma frame of 4 to 32 samples a code of 7  |
+|                               | or less.                                           |
++-------------------------------+----------------------------------------------------+
 
 The points still missed are listed below. None is reached after a reset in
 the functional mode, except the last, which needs a statistic above 2^38.
 
-===============================  ==============================================
-Point                            Reason
-===============================  ==============================================
-``smp_if``, default of the       the mode register holds one of its five codes
-mode case
-``solver``, the wait arm of      the result register is empty whenever the
-``T_HEADER``                     header state is entered
-``solver_fit``, default of the   the states it would cover are handled by the
-state case under an issue        outer case
-``solver``, last arm of the      the component count runs from 0 to 2 and
-``alf_on`` select                never reaches 3
-``solver_fit``, left shift of    a statistic of at least 2^38 needs about 16
-the distortion                   bright, textured CTUs in one fit, more than the
-                                 bench's time allows
-===============================  ==============================================
++--------------------------------+-------------------------------------------------+
+| Point                          | Reason                                          |
++================================+=================================================+
+| ``smp_if``, default of the     | the mode register holds one of its five codes   |
+| mode case                      |                                                 |
++--------------------------------+-------------------------------------------------+
+| ``solver``, the wait arm of    | the result register is empty whenever the       |
+| ``T_HEADER``                   | header state is entered                         |
++--------------------------------+-------------------------------------------------+
+| ``solver_fit``, default of the | the states it would cover are handled by the    |
+| state case under an issue      | outer case                                      |
++--------------------------------+-------------------------------------------------+
+| ``solver``, last arm of the    | the component count runs from 0 to 2 and        |
+| ``alf_on`` select              | never reaches 3                                 |
++--------------------------------+-------------------------------------------------+
+| ``solver_fit``, left shift of  | a statistic of at least 2^38 needs about 16     |
+| the distortion                 | bright, textured CTUs in one fit, more than the |
+|                                | bench's time allows                             |
++--------------------------------+-------------------------------------------------+
 
 The first four share their line text with reached points, so an exclusion
 cannot name them alone.
