@@ -2,9 +2,9 @@
 .. place-03.rst  Placement repeated from a clean checkout
 .. ============================================================================
 
-=================================================
+==================================================
 place-03: placement repeated from a clean checkout
-=================================================
+==================================================
 
 1 Run
 =====

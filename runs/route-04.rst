@@ -2,9 +2,9 @@
 .. route-04.rst  Hold repair volume, clock slew and four-state closure
 .. ============================================================================
 
-===========================================================
+============================================================
 route-04: hold repair volume, clock slew and scan_out gating
-===========================================================
+============================================================
 
 1 Runs
 ======

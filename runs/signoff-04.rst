@@ -2,9 +2,9 @@
 .. signoff-04.rst  make signoff from a clean checkout
 .. ============================================================================
 
-=============================================
+==============================================
 signoff-04: make signoff from a clean checkout
-=============================================
+==============================================
 
 1 Run
 =====

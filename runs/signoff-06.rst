@@ -2,9 +2,9 @@
 .. signoff-06.rst  Whole sign-off run of the final layout
 .. ============================================================================
 
-==========================================
+============================================
 signoff-06: whole sign-off run, final layout
-==========================================
+============================================
 
 1 Run
 =====
