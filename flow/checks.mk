@@ -15,7 +15,7 @@ CHECK_THREADS        ?= 4
 OPENROAD_CHECK       ?= openroad -no_init -exit -threads $(CHECK_THREADS)
 
 SIGNOFF_SCRIPTS       = scan-shift four-state final-pins clock-slew clock-skew final-vt-mix final-utilization \
-                        liberty-ports
+                        liberty-ports final-equivalence
 
 export CHECK_THREADS
 
@@ -67,6 +67,14 @@ final-utilization:
 	  --tolerance $(UTIL_TOLERANCE) --core-margin $(CORE_MARGIN) $(RESULTS_DIR)/2_6_scan.def
 	python3 flow/scripts/utilization.py --platform $(PLATFORM_DIR) --target $(CORE_UTILIZATION) \
 	  --core-margin $(CORE_MARGIN) $(FINAL_DEF)
+
+# The final netlist against the RTL, with scan_en held at 0 and the scan
+# outputs left out, as in the proof behind placement
+final-equivalence: $(FINAL_V)
+	$(EQUIV_JOB) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
+	  --netlist $(FINAL_V) --stages $(SYNTH_DIR)/stages \
+	  --work $(BUILD)/equivalence_final --threads $(THREADS) \
+	  $(addprefix --parameter ,$(DESIGN_PARAMETERS)) $(DESIGN_SOURCES)
 
 # ----------------------------------------------------------------------------
 # Clock trees of the final layout
@@ -122,4 +130,5 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "SIGNOFF SCRIPTS FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF SCRIPTS PASS"
 
-.PHONY: scan-shift four-state final-pins final-vt-mix final-utilization final-spef clock-slew clock-skew signoff-scripts
+.PHONY: scan-shift four-state final-pins final-vt-mix final-utilization final-spef clock-slew clock-skew final-equivalence \
+        signoff-scripts
