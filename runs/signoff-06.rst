@@ -52,10 +52,12 @@ the scan outputs out, and 705 of its 43,970 compare points rest on 20,000
 random cycles rather than a proof (lane accumulator bits). The DRC deck
 ran on 66 of the die's 330 windows.
 
-The routed netlist was also proved equal to the RTL by the project's own
-equivalence run on the final stage (``make equivalence
-EQUIV_STAGE=5_4_fill``, exit 0, scan_en held at 0 and the scan outputs
-taken off both designs).
+After the run, the final netlist was proved equal to the RTL by the
+project's own equivalence run (``make final-equivalence``, exit 0, with
+scan_en held at 0 and the scan outputs taken off both designs), which now
+joins the own scripts. On a copy of the netlist whose inverter in front of
+``res_data[5]`` was made a buffer, the same run ended not equivalent
+(exit 1, difference found at ``res_data[5]``).
 
 3 Figures
 =========
