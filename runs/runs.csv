@@ -17,3 +17,4 @@ route-04,"rtl L=18, commit 7a076df",5_3_fill (extracted; chains along leaves; ho
 signoff-05,"rtl L=18, commit c387969",sign-off PASS; first leakage stage lost setup in sign-off timing,30.6,0.0,7.8,0,0,10966.7,69957,56.61
 leak-01,"rtl L=18, commit f391c26",5_4_fill after leakage recovery (sign-off timing),32.2,0.0,7.9,0,0,10966.7,69957,56.61
 signoff-06,"rtl L=18, commit f391c26, empty build folder",sign-off PASS; every own script passing,32.2,0.0,7.9,0,0,10966.7,69957,56.61
+signoff-07,"rtl L=18, release commit 4d7606e, clean checkout",release sign-off PASS; every own script passing,32.2,0.0,7.9,0,0,10966.7,69957,56.61

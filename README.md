@@ -22,7 +22,8 @@ layout built in an empty build folder from commit `f391c26`, which holds
 the RTL, constraints and flow of this release. Coverage and mutant figures
 come from `make function` with the testbench of commit `d8a86fb`, which
 added the check of the first `smp_ready` after reset. The release run from
-a clean checkout of the release commit is signoff-07. SRAM timing and power
+a clean checkout of the release commit `4d7606e` is signoff-07, which
+passed with every figure of the table equal. SRAM timing and power
 rest on typical-only views and are estimates, and the IR drop rests on
 assumed feed points.
 
@@ -64,9 +65,9 @@ the integration notes; the sign-off command's whole run, SIGNOFF PASS, the
 leakage stage's frozen check and every own sign-off script passing
 (signoff-06). `signoff/pending` holds no row.
 
-Release 1.0 is the commit that first carries this paragraph. Its release
-run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, is
-recorded after it as signoff-07.
+Release 1.0 is commit `4d7606e`. Its release run, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout, ended SIGNOFF PASS with
+every own script passing (signoff-07).
 
 Open, and listed in the run records or the specification:
 
@@ -84,7 +85,9 @@ Open, and listed in the run records or the specification:
 - The sign-off command's rtl check rests 705 of its 43,970 compare points
   (lane accumulator bits) on random simulation. The final netlist is also
   proved equal to the RTL by the project's equivalence run
-  (`make final-equivalence`), with scan held off.
+  (`make final-equivalence`), with scan held off. That run found a
+  changed output inverter, but for one gate changed deep in a lane it
+  ended with no answer at its one-hour budget (which fails the target).
 - The SRAMs have typical-only views, so paths through them, their power
   and the IR drop are estimates. The IR drop also rests on assumed feed
   points.
