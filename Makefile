@@ -4,6 +4,7 @@
 
 .DEFAULT_GOAL := place
 
+include flow/grade.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
@@ -28,16 +29,26 @@ cases-check:
 # Testbench and mutants by the sign-off command
 # ----------------------------------------------------------------------------
 
-bench:
+bench: $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
-function:
+function: $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test cases-check function ci-flow
+# The flow through global placement with its checks runs for every grade,
+# side by side on their own cores, and every grade is judged.
+ci-flows:
+	@mkdir -p build
+	@pids=""; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade ci-flow > build/ci_flow_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "== flow of grade $$grade"; cat build/ci_flow_$$grade.log; done; exit $$status
 
-.PHONY: model-test cases cases-check bench function ci
+ci: model-test cases-check function ci-flows
+
+.PHONY: model-test cases cases-check bench function ci-flows ci

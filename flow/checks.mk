@@ -44,7 +44,7 @@ scan-shift: $(CHECKS_DIR)/cells/cells.f
 
 four-state: $(CHECKS_DIR)/cells/cells.f
 	$(call sim_files,$(CHECKS_DIR)/four_state.f,flow/checks/four_state_tb.sv)
-	$(call sim_netlist,$(CHECKS_DIR)/four_state.f,four_state_tb,$(SIM_SEED),) \
+	$(call sim_netlist,$(CHECKS_DIR)/four_state.f,four_state_tb,$(SIM_SEED),+clk_period=$(CLK_PERIOD_PS)) \
 	  > $(CHECKS_DIR)/four_state.log 2>&1 || (tail -30 $(CHECKS_DIR)/four_state.log; exit 1)
 	tail -3 $(CHECKS_DIR)/four_state.log
 	grep -q "^FOUR-STATE PASS" $(CHECKS_DIR)/four_state.log

@@ -50,8 +50,10 @@ export PIN_ORDER        ?= flow/pin_order.txt
 export PLACE_DENSITY    ?= 0.60
 export CELL_PAD         ?= 0
 
-# Timing repair
+# Timing repair; registers on paths under REGISTER_VT_SLACK ps go to LVT
+# before it (empty: none)
 export SETUP_MARGIN     ?= 0
+export REGISTER_VT_SLACK ?=
 
 # Clock tree: skew bound and slew aim at the slow corner, in ps
 export CTS_MAX_SKEW     ?= 30
@@ -78,6 +80,7 @@ LEAKAGE_CONFIG          ?= signoff/tamega_alf_leakage.toml
 PYTHON_EXE              ?= python3
 PICTURE_METAL           ?= 0
 SIGNOFF_ARGS            ?=
+LEAKAGE_OUT             ?= build/signoff/leakage
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -208,12 +211,32 @@ routed-picture: $(FINAL_DEF)
 
 # The whole run needs about 36 GB, so only one runs on the machine at a time.
 # The configuration of the threshold swaps then shows that they moved no
-# cell and changed no wire of the routed database.
-signoff: $(FINAL_V) $(FINAL_GDS) views
+# cell and changed no wire of the routed database. signoff-grade judges the
+# grade that GRADE names.
+signoff-grade: $(FINAL_V) $(FINAL_GDS) views $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	  status=$$?; \
-	  signoff run $(LEAKAGE_CONFIG) --only frozen --out build/signoff/leakage || status=1; \
+	  signoff run $(LEAKAGE_CONFIG) --only frozen --out $(LEAKAGE_OUT) || status=1; \
 	  $(MAKE) -k signoff-scripts || status=1; exit $$status
+
+# Both grades: the layouts and views are built side by side, each on its
+# own cores, and the sign-off runs follow one grade at a time. Every grade
+# is judged, whatever an earlier one gave.
+layouts:
+	@pids=""; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade final views > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "== layout $$grade"; tail -5 build/layout_$$grade.log; done; exit $$status
+
+signoff: layouts
+	@failed=""; \
+	for grade in $(GRADES); do \
+	  echo "== sign-off of grade $$grade"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF FAILED for grade:$$failed"; exit 1; fi; \
+	echo "SIGNOFF PASSED for grades $(GRADES)"
 
 # ----------------------------------------------------------------------------
 # Checks of the floorplan and placement
@@ -265,7 +288,7 @@ equivalence: $(REPORTS_DIR)/$(EQUIV_STAGE).checked
 	  --work $(BUILD)/equivalence --threads $(THREADS) \
 	  $(addprefix --parameter ,$(DESIGN_PARAMETERS)) $(DESIGN_SOURCES)
 
-early: $(CHECK_DEF)
+early: $(CHECK_DEF) $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF)
 
 # ----------------------------------------------------------------------------
@@ -279,4 +302,4 @@ ci-flow:
 	$(MAKE) equivalence EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) early CHECK_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
 
-.PHONY: synth floorplan place cts route final gds routed-picture signoff check-floorplan vt-mix utilization picture record equivalence early ci-flow
+.PHONY: synth floorplan place cts route final gds routed-picture signoff signoff-grade layouts check-floorplan vt-mix utilization picture record equivalence early ci-flow

@@ -7,12 +7,13 @@ VIEWS_LOG_DIR     ?= build/views_logs
 VIEW_CORNERS      ?= SS TT FF
 VIEW_MODES        ?= func shift
 OPENROAD_VIEWS    ?= openroad -no_init -exit -threads $(THREADS)
+VIEW_NAME         ?= $(DESIGN_TOP)
 
-VIEW_LEF           = $(VIEWS_DIR)/$(DESIGN_TOP).lef
-VIEW_SPEFS         = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
-VIEW_LIBS          = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
-VIEW_SDCS          = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
-VIEW_COPIES        = $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/pin_order.txt
+VIEW_LEF           = $(VIEWS_DIR)/$(VIEW_NAME).lef
+VIEW_SPEFS         = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).spef)
+VIEW_LIBS          = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib)
+VIEW_SDCS          = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(mode)_$(corner).sdc))
+VIEW_COPIES        = $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/pin_order.txt
 
 # The LEF and the timing models are also kept in the repository.
 COMMITTED_VIEWS_DIR ?= views
@@ -24,7 +25,7 @@ LIBERTY_DIR       ?= $(VIEWS_DIR)
 LIBERTY_OPTIMISM  ?= 0.5
 LIBERTY_PESSIMISM ?= 5.0
 
-VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) SDC_FUNC=$(SDC_FUNC)
+VIEW_ENV = VIEW_NAME=$(VIEW_NAME) VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) SDC_FUNC=$(SDC_FUNC)
 
 # ----------------------------------------------------------------------------
 # Abstract and parasitics
@@ -40,7 +41,7 @@ $(VIEW_LEF) $(VIEW_SPEFS) &: $(FINAL_ODB) flow/views.tcl flow/views_load.tcl
 # Timing models, one session a corner
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(FINAL_ODB) $(SDC_FUNC) $(SDC_COMMON) \
+$(VIEWS_DIR)/$(VIEW_NAME)_%.lib: $(VIEWS_DIR)/$(VIEW_NAME)_%.spef $(FINAL_ODB) $(SDC_FUNC) $(SDC_COMMON) \
     flow/views_liberty.tcl flow/views_load.tcl
 	$(VIEW_ENV) VIEW_CORNER=$* taskset -c $(PIN_CPUS) $(PNR) flow/views_liberty.tcl \
 	  > $(VIEWS_LOG_DIR)/liberty_$*.log 2>&1 || (tail -30 $(VIEWS_LOG_DIR)/liberty_$*.log; exit 1)
@@ -52,7 +53,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(FINAL_ODB)
 
 # view_sdc MODE,SDC
 define view_sdc
-$(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(FINAL_ODB) $(FINAL_DEF) $(2) $(SDC_COMMON) \
+$(VIEWS_DIR)/$(VIEW_NAME)_$(1)_%.sdc: $(VIEWS_DIR)/$(VIEW_NAME)_%.spef $(FINAL_ODB) $(FINAL_DEF) $(2) $(SDC_COMMON) \
     flow/views_sdc.tcl flow/views_load.tcl flow/views_check_sdc.tcl
 	$(VIEW_ENV) VIEW_CORNER=$$* VIEW_MODE=$(1) VIEW_SDC=$(2) taskset -c $(PIN_CPUS) $(PNR) flow/views_sdc.tcl \
 	  > $(VIEWS_LOG_DIR)/sdc_$(1)_$$*.log 2>&1 || (tail -30 $(VIEWS_LOG_DIR)/sdc_$(1)_$$*.log; rm -f $$@; exit 1)
@@ -71,11 +72,11 @@ $(eval $(call view_sdc,shift,$(SDC_SHIFT)))
 # GDS, netlist and pin order
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(VIEW_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).v: $(FINAL_V)
+$(VIEWS_DIR)/$(VIEW_NAME).v: $(FINAL_V)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -85,10 +86,16 @@ $(VIEWS_DIR)/pin_order.txt: $(PIN_ORDER)
 
 views: $(VIEW_LEF) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES)
 
-# The committed LEF and models, renewed from the built ones
+# The committed LEF and models, renewed from the built ones. A grade keeps
+# the block's abstract, which its own must equal, and models of its own.
 views-update: $(VIEW_LEF) $(VIEW_LIBS)
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
+ifeq ($(VIEW_NAME),$(DESIGN_TOP))
 	cp $^ $(COMMITTED_VIEWS_DIR)/
+else
+	cmp $(VIEW_LEF) $(COMMITTED_VIEWS_DIR)/$(DESIGN_TOP).lef
+	cp $(VIEW_LIBS) $(COMMITTED_VIEWS_DIR)/
+endif
 
 # ----------------------------------------------------------------------------
 # Liberty against flat timing
@@ -101,11 +108,11 @@ liberty-ports: $(VIEW_SPEFS) $(if $(filter $(VIEWS_DIR),$(LIBERTY_DIR)),$(VIEW_L
 	@failed=""; \
 	for corner in $(VIEW_CORNERS); do \
 	  log=$(VIEWS_LOG_DIR)/liberty_ports_$$corner.log; \
-	  LAYOUT_ODB=$(FINAL_ODB) LAYOUT_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef CHECK_CORNER=$$corner \
+	  LAYOUT_ODB=$(FINAL_ODB) LAYOUT_SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_$$corner.spef CHECK_CORNER=$$corner \
 	    CHECK_SDC=$(SDC_FUNC) CHECK_THREADS=$(THREADS) \
 	    taskset -c $(PIN_CPUS) $(PNR) flow/checks/liberty_ports.tcl > $$log 2>&1 \
 	    || { tail -20 $$log; failed="$$failed $$corner"; continue; }; \
-	  python3 flow/checks/liberty_ports.py --corner $$corner --liberty $(LIBERTY_DIR)/$(DESIGN_TOP)_$$corner.lib \
+	  python3 flow/checks/liberty_ports.py --corner $$corner --liberty $(LIBERTY_DIR)/$(VIEW_NAME)_$$corner.lib \
 	    --flat $$log --optimism $(LIBERTY_OPTIMISM) --pessimism $(LIBERTY_PESSIMISM) --report $(VIEWS_LOG_DIR)/liberty_ports_$$corner.rpt \
 	    || failed="$$failed $$corner"; \
 	done; \

@@ -4,7 +4,8 @@
 
 set platform_dir $::env(PLATFORM_DIR)
 set views_dir    $::env(VIEWS_DIR)
-set top          $::env(DESIGN_TOP)
+# Views of a speed grade are named after the grade; the cell stays the block.
+set top          [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $::env(DESIGN_TOP)}]
 set corner       [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 
 set_thread_count $::env(THREADS)

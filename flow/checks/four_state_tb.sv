@@ -10,7 +10,8 @@ module four_state_tb;
   // Clocks, reset lengths and run length
   // --------------------------------------------------------------------------
 
-  localparam int CLK_PERIOD      = 889;
+  // The core period is the grade's (+clk_period=PS), 889 ps by default.
+  int            CLK_PERIOD      = 889;
   localparam int RING_CLK_PERIOD = 5000;
   localparam int RST_CYCLES      = 8;
   localparam int RING_RST_CYCLES = 4;
@@ -34,9 +35,12 @@ module four_state_tb;
   logic        ring_so;
   logic [15:0] scan_out;
 
-  always begin
-    #(CLK_PERIOD / 2) clk = 1'b1;
-    #(CLK_PERIOD - CLK_PERIOD / 2) clk = 1'b0;
+  initial begin
+    void'($value$plusargs("clk_period=%d", CLK_PERIOD));
+    forever begin
+      #(CLK_PERIOD / 2) clk = 1'b1;
+      #(CLK_PERIOD - CLK_PERIOD / 2) clk = 1'b0;
+    end
   end
 
   always begin
