@@ -80,6 +80,7 @@ LEAKAGE_CONFIG          ?= signoff/tamega_alf_leakage.toml
 PYTHON_EXE              ?= python3
 PICTURE_METAL           ?= 0
 SIGNOFF_ARGS            ?=
+LEAKAGE_RECOVERY        ?= 1
 LEAKAGE_OUT             ?= build/signoff/leakage
 
 # ----------------------------------------------------------------------------
@@ -129,7 +130,14 @@ $(eval $(call stage,4_2_scan_order,scan_order,$(RESULTS_DIR)/4_1_cts.odb flow/sc
 $(eval $(call stage,4_3_cts_repair,cts_repair,$(RESULTS_DIR)/4_2_scan_order.odb,CORNERS="slow fast"))
 $(eval $(call stage,5_1_global_route,global_route,$(RESULTS_DIR)/4_3_cts_repair.odb flow/hold_ends.tcl,CORNERS="slow fast"))
 $(eval $(call stage,5_2_detail_route,detail_route,$(RESULTS_DIR)/5_1_global_route.odb))
+ifeq ($(LEAKAGE_RECOVERY),0)
+# The routed database unswapped, for the leakage before recovery
+$(RESULTS_DIR)/5_3_leakage.odb: $(RESULTS_DIR)/5_2_detail_route.odb
+	cp $< $@
+	cp $(<:.odb=.def) $(@:.odb=.def)
+else
 $(eval $(call stage,5_3_leakage,leakage,$(RESULTS_DIR)/5_2_detail_route.odb $(SDC_SHIFT),CORNERS="slow fast" SHIFT_SDC=$(SDC_SHIFT)))
+endif
 $(eval $(call stage,5_4_fill,fill,$(RESULTS_DIR)/5_3_leakage.odb))
 
 # The scan chain order is written by the stitch and again, along the leaves
@@ -238,6 +246,14 @@ signoff: layouts
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAILED for grade:$$failed"; exit 1; fi; \
 	echo "SIGNOFF PASSED for grades $(GRADES)"
 
+# Leakage before recovery: the same layout built without the threshold
+# swaps into $(BUILD)_before, timed and powered by the sign-off command, so
+# that both leakage figures come from the command on the same workload.
+leakage-before: $(SIGNOFF_DESIGN)
+	$(MAKE) BUILD=$(BUILD)_before LEAKAGE_RECOVERY=0 final gds
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(notdir $(BUILD))_before --only power,slack \
+	  -j $(SIGNOFF_JOBS) --out $(LEAKAGE_OUT)_before
+
 # ----------------------------------------------------------------------------
 # Checks of the floorplan and placement
 # ----------------------------------------------------------------------------
@@ -302,4 +318,4 @@ ci-flow:
 	$(MAKE) equivalence EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) early CHECK_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
 
-.PHONY: synth floorplan place cts route final gds routed-picture signoff signoff-grade layouts check-floorplan vt-mix utilization picture record equivalence early ci-flow
+.PHONY: synth floorplan place cts route final gds routed-picture signoff signoff-grade layouts leakage-before check-floorplan vt-mix utilization picture record equivalence early ci-flow

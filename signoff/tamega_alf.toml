@@ -9,11 +9,16 @@ design  = "design.json"
 # Implementation files
 # ----------------------------------------------------------------------------
 
-# The synthesized netlist, and the routed DEF and GDS that make writes
+# The synthesized netlist, and the routed DEF and GDS that make writes.
+# make leakage-before times and powers the same layout built without
+# threshold swaps (-D layout=flow_before).
+[vars]
+layout = "flow"
+
 [files]
-synth = "build/flow/synth/tamega_alf.v"
-def   = "build/flow/final/tamega_alf.def"
-gds   = "build/flow/final/tamega_alf.gds"
+synth = "build/$layout/synth/tamega_alf.v"
+def   = "build/$layout/final/tamega_alf.def"
+gds   = "build/$layout/final/tamega_alf.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

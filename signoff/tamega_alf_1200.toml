@@ -13,11 +13,15 @@ design  = "build/1200/design.json"
 # ----------------------------------------------------------------------------
 
 # The grade's synthesized netlist, and the routed DEF and GDS that
-# make GRADE=1200 writes
+# make GRADE=1200 writes. make leakage-before times and powers the same
+# layout built without threshold swaps (-D layout=flow_before).
+[vars]
+layout = "flow"
+
 [files]
-synth = "build/1200/flow/synth/tamega_alf.v"
-def   = "build/1200/flow/final/tamega_alf.def"
-gds   = "build/1200/flow/final/tamega_alf.gds"
+synth = "build/1200/$layout/synth/tamega_alf.v"
+def   = "build/1200/$layout/final/tamega_alf.def"
+gds   = "build/1200/$layout/final/tamega_alf.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
