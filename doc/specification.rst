@@ -398,4 +398,6 @@ block does not give. It may lie up to 5 ps above it, which costs the
 integrator under 1% of the period and is still far below the error of a
 wrong corner or a missing derate (tens of ps).
 
+.. include:: spec/speed_grade.rst
+
 .. include:: spec/verification.rst
