@@ -213,37 +213,67 @@ routed-picture: $(FINAL_DEF)
 	  || (tail -20 $(LOG_DIR)/picture.log; exit 1)
 	@echo "wrote $(PICTURE) from $(FINAL_DEF)"
 
+# Near and failing endpoints by path class and unit, setup at SS and hold
+# at FF: make path-classes [PATH_STAGE=3_4_detail_place] [PATH_SDC=...]
+# [PATH_SLACK_MAX=ps]. Stages before the tree are timed on ideal clocks.
+PATH_STAGE     ?= $(ROUTED_STAGE)
+PATH_SDC       ?= $(SDC_FUNC)
+PATH_SLACK_MAX ?= 50
+
+path-classes: $(RESULTS_DIR)/$(PATH_STAGE).odb
+	for corner in slow fast; do \
+	  STAGE_INPUT=$< SDC_FILE=$(PATH_SDC) CORNERS=$$corner PATH_SLACK_MAX=$(PATH_SLACK_MAX) \
+	    CLOCK_TREE=$(if $(filter 2_% 3_%,$(PATH_STAGE)),0,1) \
+	    PATH_CLASSES_OUT=$(REPORTS_DIR)/$(PATH_STAGE)_paths_$$corner.txt \
+	    taskset -c $(PIN_CPUS) $(PNR) flow/path_classes.tcl > $(LOG_DIR)/$(PATH_STAGE)_paths_$$corner.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/$(PATH_STAGE)_paths_$$corner.log; exit 1; }; \
+	done
+	python3 flow/scripts/path_classes.py $(REPORTS_DIR)/$(PATH_STAGE)_paths_slow.txt
+	python3 flow/scripts/path_classes.py --check hold --by class $(REPORTS_DIR)/$(PATH_STAGE)_paths_fast.txt
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole run needs about 36 GB, so only one runs on the machine at a time.
-# The configuration of the threshold swaps then shows that they moved no
-# cell and changed no wire of the routed database. signoff-grade judges the
-# grade that GRADE names.
-signoff-grade: $(FINAL_V) $(FINAL_GDS) views $(SIGNOFF_DESIGN)
+# The whole run needs up to 36 GB, so only one runs on the machine at a
+# time. The configuration of the threshold swaps then shows that they moved
+# no cell and changed no wire of the routed database. signoff-grade judges
+# the grade that GRADE names: the command, then the own scripts.
+signoff-command: $(FINAL_V) $(FINAL_GDS) views $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	  status=$$?; \
-	  signoff run $(LEAKAGE_CONFIG) --only frozen --out $(LEAKAGE_OUT) || status=1; \
-	  $(MAKE) -k signoff-scripts || status=1; exit $$status
+	  signoff run $(LEAKAGE_CONFIG) --only frozen --out $(LEAKAGE_OUT) || status=1; exit $$status
 
-# Both grades: the layouts and views are built side by side, each on its
-# own cores, and the sign-off runs follow one grade at a time. Every grade
-# is judged, whatever an earlier one gave.
+signoff-grade: signoff-command
+	$(MAKE) -k signoff-scripts
+
+# Both grades' layouts and views, built side by side, each on its own cores
 layouts:
+	@mkdir -p build
 	@pids=""; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade final views > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do echo "== layout $$grade"; tail -5 build/layout_$$grade.log; done; exit $$status
 
+# Both grades: the layouts and views are built side by side, each on its
+# own cores. The sign-off command then runs on one grade at a time, while
+# the own scripts run beside it, one grade after the other (they take a
+# few GB). Every grade is judged, whatever an earlier one gave; the logs
+# are build/signoff_commands.log and build/signoff_scripts.log.
 signoff: layouts
-	@failed=""; \
-	for grade in $(GRADES); do \
-	  echo "== sign-off of grade $$grade"; \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || failed="$$failed $$grade"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF FAILED for grade:$$failed"; exit 1; fi; \
+	@( status=0; for grade in $(GRADES); do \
+	    echo "== sign-off command, grade $$grade"; \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-command || status=1; \
+	  done; exit $$status ) > build/signoff_commands.log 2>&1 & commands=$$!; \
+	( status=0; for grade in $(GRADES); do \
+	    echo "== own scripts, grade $$grade"; \
+	    $(MAKE) --no-print-directory -k GRADE=$$grade signoff-scripts || status=1; \
+	  done; exit $$status ) > build/signoff_scripts.log 2>&1 & scripts=$$!; \
+	failed=""; wait $$commands || failed="$$failed command"; wait $$scripts || failed="$$failed scripts"; \
+	grep -v "^ *note:" build/signoff_commands.log | grep -E "^(== |PASS|FAIL|N/A|SIGNOFF|ERROR)"; \
+	grep -E "^(== |[A-Z -]*PASS|[A-Z -]*FAIL|CLOCK|EQCHECK)" build/signoff_scripts.log; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF FAILED:$$failed (grades $(GRADES))"; exit 1; fi; \
 	echo "SIGNOFF PASSED for grades $(GRADES)"
 
 # Leakage before recovery: the same layout built without the threshold
@@ -318,4 +348,4 @@ ci-flow:
 	$(MAKE) equivalence EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) early CHECK_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
 
-.PHONY: synth floorplan place cts route final gds routed-picture signoff signoff-grade layouts leakage-before check-floorplan vt-mix utilization picture record equivalence early ci-flow
+.PHONY: synth floorplan place cts route final gds routed-picture path-classes signoff signoff-command signoff-grade layouts leakage-before check-floorplan vt-mix utilization picture record equivalence early ci-flow

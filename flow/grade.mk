@@ -32,8 +32,8 @@ CLK_PERIOD_PS       = 833
 # The design description for sign-off: the block's, with the grade's clock
 SIGNOFF_DESIGN      = build/1200/design.json
 
-$(SIGNOFF_DESIGN): design.json flow/scripts/grade_design.py
-	python3 flow/scripts/grade_design.py --period-ns 0.833 --out $@ design.json
+$(SIGNOFF_DESIGN): design.json flow/scripts/grade_design.py flow/grade.mk
+	python3 flow/scripts/grade_design.py --period-ns 0.833 --sdc $(SDC_FUNC) --out $@ design.json
 
 # Threshold plan: the scan flip-flops that start or end a path within 60 ps
 # of the period on the placed netlist go to LVT before setup repair. Every
