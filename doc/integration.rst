@@ -132,6 +132,50 @@ registers and chain 15 the ``ring_clk`` registers. In shift mode ``scan_en``
 is 1 and both clocks run at 100 MHz. Every clock gate passes the clock while
 ``scan_en`` is 1. The ``scan_out`` pins are 0 while ``scan_en`` is 0.
 
+Speed grade 1.2 GHz
+===================
+
+The 1.2 GHz grade is the same block: the same outline, pins, pin order,
+layers, macros, abstract, test and programming sequence, and the same
+function, cycle for cycle at the ports. Its core clock is 833 ps; the port
+budgets (360 ps in, 400 ps out, 2.5 ns on the ring ports) are the same in
+absolute time, so the SoC's paths to the sample bus and the result stream
+have 56 ps less of each cycle. What differs for integration is below.
+
+``make GRADE=1200 views`` builds the grade's views into
+``build/1200/views``. Its abstract is byte for byte the block's
+``views/tamega_alf.lef``, and its timing models are kept as
+``views/tamega_alf_1200_SS.lib`` and so on (library
+``tamega_alf_1200_SS`` and so on, cell ``tamega_alf``); the other views
+carry the prefix ``tamega_alf_1200``. The constraint views carry the
+grade's period and its own clock arrivals.
+
+The grade's clock arrivals at its registers, which its port budgets count
+from, are given below (sign-off command, run signoff-08). The tree's skew
+at the flip-flops is 18 ps at SS, and its slew is under 60 ps at every pin
+at every corner (worst 46.7 ps at SS).
+
+================  =========  =========  =========
+Clock             SS         TT         FF
+================  =========  =========  =========
+``clk``           351 ps     256 ps     201 ps
+``ring_clk``      262 ps     194 ps     155 ps
+================  =========  =========  =========
+
+Power and drop on the same sustained workload at TT, which the grade runs
+in less time (run signoff-08), with the same feed points:
+
+==================================  =========================================
+Figure                              Value
+==================================  =========================================
+Power at TT, workload               57.79 mW (SRAM views 40.07 mW)
+Leakage at TT                       0.981 mW (1.002 mW before recovery)
+Static IR drop, worst rail          2.39% (16.7 mV)
+==================================  =========================================
+
+An SoC that uses both grades integrates the one whose views it reads; the
+two layouts differ in their cells and wires, not in their outline or pins.
+
 Estimates and what was not run
 ==============================
 

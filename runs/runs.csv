@@ -20,3 +20,4 @@ signoff-06,"rtl L=18, commit f391c26, empty build folder",sign-off PASS; every o
 signoff-07,"rtl L=18, release commit 4d7606e, clean checkout",release sign-off PASS; every own script passing,32.2,0.0,7.9,0,0,10966.7,69957,56.61
 grade-01a,"rtl L=18, 833 ps, block settings",5_4_fill (flow extraction),13.4,0.0,7.9,-,-,11108.9,71347,57.07
 grade-01b,"rtl L=18, 833 ps, commit 1f596a6",5_4_fill (flow extraction),14.4,0.0,8.2,0,0,11100.5,71262,57.04
+signoff-08,"rtl L=18, 833 ps, commit 1f596a6",sign-off PASS (grade 1.2 GHz); every own script passing,19.5,0.0,8.0,0,0,11100.5,71262,57.04
