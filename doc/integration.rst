@@ -186,4 +186,6 @@ installed and was not run. The kit has no LVS deck, so the sign-off
 command's LVS check traces the GDS's metal and vias to the cells' pins and
 extracts no device. At the sample and result ports the timing models agree
 with the flat layout's timing within the specification's tolerance at every
-corner, worst +0.70 ps (``make liberty-ports``, run signoff-06).
+corner, worst +0.70 ps (``make liberty-ports``, run signoff-06); the grade's
+agree within it too, worst +4.88 ps at SS, on the pessimistic side
+(``make GRADE=1200 liberty-ports``, run signoff-08).

@@ -154,3 +154,11 @@ View names                 tamega_alf_* /      the grade's timing models stand
 Every other setting (outline, macros, pins, placement density, tree,
 margins, routing layers, leakage recovery) is the block's, since nothing in
 the grade's runs called for a change.
+
+Result
+------
+
+The grade's layout (grade-01 run B) signs off with the sign-off command's
+whole run and every own script (run signoff-08): +19.5 ps of setup slack at
+SS, +8.0 ps of hold slack at FF, 75.5% RVT and 6.6% SLVT, 2.39% of static
+IR drop, and leakage at TT of 1.002 mW before recovery and 0.981 mW after.
