@@ -9,18 +9,21 @@ DESIGN_SOURCES    ?= $(shell python3 flow/scripts/rtl_files.py)
 PLATFORM_DIR      ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 THREADS           ?= 8
 
+# The folders follow BUILD alone and are set, not defaulted: they are
+# exported to the layout tool, so a grade's make called from another's
+# would otherwise take the caller's folders from the environment.
 BUILD             ?= build/flow
-SYNTH_DIR         ?= $(BUILD)/synth
-RESULTS_DIR       ?= $(BUILD)/layout
-FINAL_DIR         ?= $(BUILD)/final
-REPORTS_DIR       ?= $(BUILD)/reports
-LOG_DIR           ?= $(BUILD)/logs
+SYNTH_DIR          = $(BUILD)/synth
+RESULTS_DIR        = $(BUILD)/layout
+FINAL_DIR          = $(BUILD)/final
+REPORTS_DIR        = $(BUILD)/reports
+LOG_DIR            = $(BUILD)/logs
 
 SDC_FUNC          ?= constraints/func.sdc
 SDC_SHIFT         ?= constraints/shift.sdc
 SDC_COMMON        ?= constraints/tamega_alf.sdc
 
-NETLIST           ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
+NETLIST            = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 export DESIGN_TOP DESIGN_PARAMETERS PLATFORM_DIR THREADS SYNTH_DIR RESULTS_DIR REPORTS_DIR FINAL_DIR
 export NETLIST PNR_HOOK PNR_REPORT_HOOK

@@ -49,6 +49,8 @@ else ifeq ($(GRADE),1125)
 
 CLK_PERIOD_PS       = 889
 SIGNOFF_DESIGN      =
+# Set here, not defaulted, as the layout tool reads it from the environment
+REGISTER_VT_SLACK   =
 
 else
 $(error GRADE is 1125 for the 1.125 GHz block or 1200 for the 1.2 GHz grade, not '$(GRADE)')
