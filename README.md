@@ -120,7 +120,7 @@ unit tests, checks the committed cases against the model, runs the sign-off
 command's lock, design, bench, coverage and mutant checks, and then, for
 both grades side by side, the flow through global placement with its
 checks, the equivalence proof and the early sign-off. It took about
-13 minutes on 15 cores (commit `c616124`, a clean clone with an empty HOME).
+12 minutes on 15 cores (commit `6f031b4`, a clean clone with an empty HOME).
 
 `GRADE` selects the grade of every flow target: `GRADE=1125` (the default)
 builds the 1.125 GHz block into `build/flow`, `GRADE=1200` the 1.2 GHz grade
