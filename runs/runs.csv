@@ -21,3 +21,4 @@ signoff-07,"rtl L=18, release commit 4d7606e, clean checkout",release sign-off P
 grade-01a,"rtl L=18, 833 ps, block settings",5_4_fill (flow extraction),13.4,0.0,7.9,-,-,11108.9,71347,57.07
 grade-01b,"rtl L=18, 833 ps, commit 1f596a6",5_4_fill (flow extraction),14.4,0.0,8.2,0,0,11100.5,71262,57.04
 signoff-08,"rtl L=18, 833 ps, commit 1f596a6",sign-off PASS (grade 1.2 GHz); every own script passing,19.5,0.0,8.0,0,0,11100.5,71262,57.04
+signoff-09,"rtl L=18, release commit 2e167c5, clean checkout",release sign-off PASS for both grades (1.125 GHz / 1.2 GHz); every own script passing,32.2 / 19.5,0.0,7.9 / 8.0,0,0,10966.7 / 11100.5,69957 / 71262,56.61 / 57.04

@@ -17,6 +17,8 @@ This is release 1.1: the 1.125 GHz block of release 1.0, unchanged, and the
 
 ![Routed layout of the 1.125 GHz block, run signoff-06](runs/signoff-06.png)
 
+![Routed layout of the 1.2 GHz grade, run grade-01 (signed off in signoff-08)](runs/grade-01.png)
+
 ## Targets and results
 
 The table gives each target of the requirements against the measured
@@ -27,7 +29,9 @@ script, on the layout built in an empty build folder from commit
 `signoff/tamega_alf_1200.toml` on the grade's layout of commit `1f596a6`.
 Coverage and mutant figures come from `make function` with the testbench
 of commit `d8a86fb` (the grade's run gave the same). The 1.125 GHz layout
-is the one of release 1.0 (signoff-07). SRAM timing and power rest on typical-only views and are
+is the one of release 1.0 (signoff-07). The release run of 1.1 (signoff-09,
+from a clean checkout of `2e167c5`) passed for both grades with every
+figure of the table equal. SRAM timing and power rest on typical-only views and are
 estimates, and the IR drop rests on assumed feed points.
 
 | Target | Goal | 1.125 GHz (signoff-06) | 1.2 GHz (signoff-08) | State |
@@ -75,10 +79,11 @@ are in the specification (section Speed grade 1.2 GHz) and run grade-01.
 The grade needed no RTL change, so the 1.125 GHz block of release 1.0 stands
 as it was.
 
-Release 1.0 is commit `4d7606e` (signoff-07). Release 1.1 is the commit
-tagged `release-1.1`; its release run, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout, is recorded in `runs/`
-after it.
+Release 1.0 is commit `4d7606e` (signoff-07). Release 1.1 is commit
+`2e167c5` (tag `release-1.1`); its release run, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout, ended SIGNOFF PASS for both
+grades with the release bars, the frozen checks and every own script
+passing (signoff-09).
 
 Open, and listed in the run records or the specification:
 
@@ -137,7 +142,9 @@ timing models against flat timing, and the equivalence of the final netlist
 with the RTL. The logs are `build/signoff_commands.log` and
 `build/signoff_scripts.log`. `make signoff-grade GRADE=1200` judges one
 grade alone. A whole run of one grade took 94 minutes on 8 cores
-(signoff-06 for the block; 84 for the grade alone, signoff-08). For the release bars,
+(signoff-06 for the block; 84 for the grade alone, signoff-08); both
+grades together took 125 minutes on 15 cores, with at most 25 GB in use
+(signoff-09). For the release bars,
 `make signoff SIGNOFF_ARGS=--release`. `make leakage-before` builds a
 grade's layout without threshold swaps and has the sign-off command power
 it, for the leakage before recovery.
