@@ -169,21 +169,23 @@ module esao #(
   end
 
   sram_256x128 u_esao_mem0 (
-    .clk   (clk),
-    .ce    (mem_ce[0]),
-    .we    (mem_we[0]),
-    .addr  (mem_addr),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_ce[0]),
+    .we      (mem_we[0]),
+    .addr    (mem_addr),
+    .wdata   (mem_wdata),
+    .rdata   (mem_rdata[0])
   );
 
   sram_256x128 u_esao_mem1 (
-    .clk   (clk),
-    .ce    (mem_ce[1]),
-    .we    (mem_we[1]),
-    .addr  (mem_addr),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_ce[1]),
+    .we      (mem_we[1]),
+    .addr    (mem_addr),
+    .wdata   (mem_wdata),
+    .rdata   (mem_rdata[1])
   );
 
   // ==========================================================================

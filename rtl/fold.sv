@@ -156,21 +156,23 @@ module fold (
   assign mem_addr = fold_access ? fold_addr : stat_rd_addr;
 
   sram_256x128 u_corr_mem0 (
-    .clk   (clk),
-    .ce    (mem_ce),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (sum[127:0]),
-    .rdata (mem0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_ce),
+    .we      (mem_we),
+    .addr    (mem_addr),
+    .wdata   (sum[127:0]),
+    .rdata   (mem0_rdata)
   );
 
   sram_256x128 u_corr_mem1 (
-    .clk   (clk),
-    .ce    (mem_ce),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (sum[255:128]),
-    .rdata (mem1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_ce),
+    .we      (mem_we),
+    .addr    (mem_addr),
+    .wdata   (sum[255:128]),
+    .rdata   (mem1_rdata)
   );
 
   // ==========================================================================

@@ -151,12 +151,13 @@ module solver (
   );
 
   sram_128x64 u_solve_mem (
-    .clk   (clk),
-    .ce    (fit_busy ? fit_store_ce    : top_store_ce),
-    .we    (fit_busy ? fit_store_we    : top_store_we),
-    .addr  (fit_busy ? fit_store_addr  : top_store_addr),
-    .wdata (fit_busy ? fit_store_wdata : top_store_wdata),
-    .rdata (store_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (fit_busy ? fit_store_ce    : top_store_ce),
+    .we      (fit_busy ? fit_store_we    : top_store_we),
+    .addr    (fit_busy ? fit_store_addr  : top_store_addr),
+    .wdata   (fit_busy ? fit_store_wdata : top_store_wdata),
+    .rdata   (store_rdata)
   );
 
   logic        survey_start;

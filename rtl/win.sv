@@ -183,21 +183,23 @@ module win (
   end
 
   sram_128x64 u_win_buf0 (
-    .clk   (clk),
-    .ce    (buf_ce[0]),
-    .we    (buf_we[0]),
-    .addr  (buf_addr[0]),
-    .wdata (buf_wdata[0]),
-    .rdata (buf_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (buf_ce[0]),
+    .we      (buf_we[0]),
+    .addr    (buf_addr[0]),
+    .wdata   (buf_wdata[0]),
+    .rdata   (buf_rdata[0])
   );
 
   sram_128x64 u_win_buf1 (
-    .clk   (clk),
-    .ce    (buf_ce[1]),
-    .we    (buf_we[1]),
-    .addr  (buf_addr[1]),
-    .wdata (buf_wdata[1]),
-    .rdata (buf_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (buf_ce[1]),
+    .we      (buf_we[1]),
+    .addr    (buf_addr[1]),
+    .wdata   (buf_wdata[1]),
+    .rdata   (buf_rdata[1])
   );
 
   // Read data arrives in the second cycle after the request
