@@ -7,17 +7,27 @@ source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# far from their registers. They are taken off their clock nets here and hung
-# on the register tree once it stands.
+# Each SRAM is clocked through a gate of its own. The tree builder would put
+# the SRAMs on a macro tree of their own, clocked far from their registers,
+# so the gates are taken off their clock nets here and hung on the register
+# tree once it stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend macro_clocks $inst [$pin getNet]
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "no clock gate drives the clock pin of [$inst getName]"
+  }
+  set pin [$gate findITerm CLK]
+  lappend macro_clocks $inst $gate [$pin getNet]
   $pin disconnect
 }
 
@@ -33,15 +43,16 @@ clock_tree_synthesis \
   -max_slew  $::env(CTS_MAX_SLEW)
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own, a sibling of the leaf buffer of its
-# clock branch that stands nearest, so that it is clocked with the registers
-# of that leaf and loads no leaf net with a long wire. The buffer stands
-# halfway between its sibling and the clock pin, so that neither the branch
-# net nor its own wire to the SRAM grows long, and it is the strongest clock
-# buffer, which keeps the slew at the SRAM within the clock path limit.
+# Each SRAM's gate becomes a sibling of the leaf buffer of its clock branch
+# that stands nearest the SRAM, so that the SRAM is clocked with the
+# registers of that leaf and loads no leaf net with a long wire. It is the
+# strongest gate and stands against the SRAM's pin edge, level with the
+# clock pin. Even the strongest gate drives a long wire to the pin slowly:
+# halfway to its sibling, it clocked the SRAMs up to 32 ps after their
+# registers, with up to 63 ps of slew at SS.
 proc tree_leaves {net} {
   set leaves {}
   set sinks 0
@@ -74,8 +85,8 @@ proc net_driver {net} {
   return ""
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach {inst net} $macro_clocks {
+set macro_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach {inst gate net} $macro_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
@@ -90,24 +101,25 @@ foreach {inst net} $macro_clocks {
       set best_distance $distance
     }
   }
+  $gate swapMaster $macro_gate
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   if {$best eq ""} {
-    $pin connect $net
-    puts [format "CTS %s clock on %s" [$inst getName] [$net getName]]
+    [$gate findITerm CLK] connect $net
+    puts [format "CTS %s gate %s on %s" [$inst getName] [$gate getName] [$net getName]]
     continue
   }
 
-  set parent [[$best findITerm A] getNet]
-  set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
-  set leaf [odb::dbNet_create $block clknet_macro_$name]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $leaf
-  $pin connect $leaf
-  lassign [$best getLocation] best_x best_y
-  $buffer setLocation [expr {($best_x + $pin_x) / 2}] [expr {($best_y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "CTS %s clock on %s beside %s (%s, %.1f um)" [$inst getName] [$leaf getName] \
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  set box [$inst getBBox]
+  set gate_width [[$gate getMaster] getWidth]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set gate_x [expr {[$box xMin] - $gate_width}]
+  } else {
+    set gate_x [$box xMax]
+  }
+  $gate setLocation $gate_x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  puts [format "CTS %s gate %s beside %s (%s, %.1f um)" [$inst getName] [$gate getName] \
     [$best getName] [$net getName] [expr {$best_distance / 1000.0}]]
 }
 global_connect

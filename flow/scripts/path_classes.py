@@ -33,10 +33,15 @@ def is_sram(pin):
     return ".u_macro/" in pin
 
 
+def is_sram_gate(pin):
+    return ".u_clock_gate.u_icg/" in pin
+
+
 # (name, rule on start register, end register, start pin, end pin)
 CLASSES = [
     ("input port (360 ps)", lambda s, e, sp, ep: is_port(sp)),
     ("output port (400 ps)", lambda s, e, sp, ep: is_port(ep)),
+    ("SRAM clock enable", lambda s, e, sp, ep: is_sram_gate(ep)),
     ("ESAO read, add and forward", lambda s, e, sp, ep: s.startswith("u_esao.") and e.startswith("u_esao.")),
     ("SRAM read", lambda s, e, sp, ep: is_sram(sp)),
     ("SRAM address and write data", lambda s, e, sp, ep: is_sram(ep)),
