@@ -41,9 +41,10 @@ $(SIGNOFF_DESIGN): design.json flow/scripts/grade_design.py flow/grade.mk
 # grade lay within 60 ps at placement; the block needs none (grade-01).
 REGISTER_VT_SLACK   = 60
 
-# Cores: a grade's layout runs beside the block's on the other half of the
-# machine, with the same thread count, so that each repeats exactly.
-PIN_CPUS            = $(shell n=$$(nproc); if [ $$n -ge 15 ]; then echo $$((n - 8))-$$((n - 1)); else echo 0-7; fi)
+# Cores: a grade's layout runs beside the block's, which takes cores 0 to 7,
+# on the cores from 8 up (8 to 14 on 15 cores), with the same thread count,
+# so that each repeats exactly. Below 10 cores both share the machine.
+PIN_CPUS            = $(shell n=$$(nproc); if [ $$n -ge 10 ]; then echo 8-$$((n - 1)); else echo 0-$$((n - 1)); fi)
 
 else ifeq ($(GRADE),1125)
 
