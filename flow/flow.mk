@@ -234,6 +234,31 @@ path-classes: $(RESULTS_DIR)/$(PATH_STAGE).odb
 	python3 flow/scripts/path_classes.py $(REPORTS_DIR)/$(PATH_STAGE)_paths_slow.txt
 	python3 flow/scripts/path_classes.py --check hold --by class $(REPORTS_DIR)/$(PATH_STAGE)_paths_fast.txt
 
+# Power of the last sign-off run of the grade by SRAM, unit and cell kind,
+# with each SRAM's enable duty: make power-breakdown [POWER_RUN=build/signoff/NAME].
+POWER_RUN ?= build/signoff/$(VIEW_NAME)
+
+power-breakdown:
+	python3 flow/scripts/power_breakdown.py $(POWER_RUN)
+
+# The leakage stage's extraction guard, measured on the final layout against
+# the parasitics of the last sign-off run of the grade, at SS and FF:
+# make extraction-guard [GUARD_SIGNOFF=build/signoff/NAME].
+GUARD_SIGNOFF   ?= build/signoff/$(VIEW_NAME)
+GUARD_PS        ?= 7.0
+GUARD_WINDOW_PS ?= 100
+
+extraction-guard: $(RESULTS_DIR)/$(ROUTED_STAGE).odb
+	for corner in slow fast; do \
+	  tag=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	  test -f $(GUARD_SIGNOFF)/parasitics/$$tag.spef || { echo "no $(GUARD_SIGNOFF)/parasitics/$$tag.spef"; exit 1; }; \
+	  STAGE_INPUT=$< CORNERS=$$corner SIGNOFF_SPEF=$(GUARD_SIGNOFF)/parasitics/$$tag.spef \
+	    GUARD_PS=$(GUARD_PS) GUARD_WINDOW_PS=$(GUARD_WINDOW_PS) \
+	    taskset -c $(PIN_CPUS) $(PNR) flow/extraction_guard.tcl > $(LOG_DIR)/extraction_guard_$$corner.log 2>&1; \
+	  status=$$?; grep "^GUARD" $(LOG_DIR)/extraction_guard_$$corner.log || tail -20 $(LOG_DIR)/extraction_guard_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -351,4 +376,4 @@ ci-flow:
 	$(MAKE) equivalence EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) early CHECK_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
 
-.PHONY: synth floorplan place cts route final gds routed-picture path-classes signoff signoff-command signoff-grade layouts leakage-before check-floorplan vt-mix utilization picture record equivalence early ci-flow
+.PHONY: synth floorplan place cts route final gds routed-picture path-classes extraction-guard power-breakdown signoff signoff-command signoff-grade layouts leakage-before check-floorplan vt-mix utilization picture record equivalence early ci-flow
