@@ -47,12 +47,11 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Each SRAM's gate becomes a sibling of the leaf buffer of its clock branch
-# that stands nearest the SRAM, so that the SRAM is clocked with the
-# registers of that leaf and loads no leaf net with a long wire. It is the
-# strongest gate and stands against the SRAM's pin edge, level with the
-# clock pin. Even the strongest gate drives a long wire to the pin slowly:
-# halfway to its sibling, it clocked the SRAMs up to 32 ps after their
-# registers, with up to 63 ps of slew at SS.
+# that stands nearest the SRAM, so that the SRAM is clocked near the
+# registers of that leaf. The gate stands halfway between that buffer and
+# the SRAM's clock pin, so that the branch net grows no long wire, and a
+# BUFx12 against the SRAM's pin edge drives the pin. Even the strongest gate
+# gives over 60 ps of slew into the pin's 25 fF at SS.
 proc tree_leaves {net} {
   set leaves {}
   set sinks 0
@@ -85,7 +84,8 @@ proc net_driver {net} {
   return ""
 }
 
-set macro_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set macro_gate   [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach {inst gate net} $macro_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -110,17 +110,28 @@ foreach {inst gate net} $macro_clocks {
   }
 
   [$gate findITerm CLK] connect [[$best findITerm A] getNet]
-  set box [$inst getBBox]
-  set gate_width [[$gate getMaster] getWidth]
-  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set gate_x [expr {[$box xMin] - $gate_width}]
-  } else {
-    set gate_x [$box xMax]
-  }
-  $gate setLocation $gate_x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+  lassign [$best getLocation] best_x best_y
+  $gate setLocation [expr {($best_x + $pin_x) / 2}] [expr {($best_y + $pin_y) / 2}]
   $gate setPlacementStatus PLACED
-  puts [format "CTS %s gate %s beside %s (%s, %.1f um)" [$inst getName] [$gate getName] \
-    [$best getName] [$net getName] [expr {$best_distance / 1000.0}]]
+
+  set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+  set leaf [odb::dbNet_create $block clknet_macro_$name]
+  $leaf setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  set box [$inst getBBox]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set buffer_x [expr {[$box xMin] - [$macro_buffer getWidth]}]
+  } else {
+    set buffer_x [$box xMax]
+  }
+  $buffer setLocation $buffer_x [expr {$pin_y - [$macro_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS %s gate %s beside %s (%s, %.1f um), driven by %s" [$inst getName] [$gate getName] \
+    [$best getName] [$net getName] [expr {$best_distance / 1000.0}] [$buffer getName]]
 }
 global_connect
 
