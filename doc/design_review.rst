@@ -14,7 +14,8 @@ requirements and working concrete cases through it. The table below lists
 every finding with its failing case, its severity, the fix taken (or the
 reason for none) and the testbench run, assertion or flow run that covers it.
 Testbench runs are named by their plusargs (section Verification of the
-specification).
+specification). Rows 18 to 24 are the cases of the SRAM clock gates
+(section Power of the specification).
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,70 @@ specification).
      - The beat ends the old picture and starts the new one. It is held
        until the invalid result has been sent and the ESAO entries cleared.
      - run ``test=malformed`` (the next picture checked against the model)
+   * - 18
+     - The gate checks the SRAM's enable at its own clock pin, a gate and a
+       buffer ahead of the SRAM's, so an enable that met the SRAM's 50 ps
+       setup could miss the gate's 45 ps by 60 ps or more.
+     - serious
+     - The enable stays the access of that cycle, since every enable meets
+       the gate at both grades (worst +90.8 ps at 1.125 GHz and +33.2 ps at
+       1.2 GHz on the flow's extraction). It would be registered a cycle
+       early where it did not.
+     - path class "SRAM clock enable" in run power-01; the sign-off
+       command's setup check of both grades (run signoff-10)
+   * - 19
+     - The gate's delay in the SRAM's clock moves the capture of the address
+       and write data later and the launch of read data later.
+     - minor
+     - None needed: the inputs gain the delay as setup margin, and repair
+       closes the reads (worst read +31.4 ps at 1.125 GHz, +25.4 ps at
+       1.2 GHz).
+     - path classes "SRAM address and write data" and "SRAM read" in run
+       power-01; the command's setup check (run signoff-10)
+   * - 20
+     - The SRAM inputs need 50 ps of hold, and the later SRAM clock adds
+       the gate's delay to it, so more hold buffers would be needed at the
+       SRAMs' pin edges.
+     - minor
+     - Hold repair at FF with the 8 ps margin, in the soft halo along each
+       pin edge.
+     - hold at the SRAM inputs at FF in run power-01 (worst +10.7 ps and
+       +13.1 ps); the command's hold check at SS and FF (run signoff-10)
+   * - 21
+     - A gate placed midway between its leaf buffer and the SRAM drove a
+       long wire to the clock pin, with up to 63 ps of slew at SS against
+       the 60 ps clock path limit.
+     - serious
+     - The strongest gate (ICGx5, LVT) still gives 60 ps into the pin alone,
+       so it drives a BUFx12 at the SRAM's pin edge, which gives 27 ps.
+     - the project's clock slew script at every corner and mode; the
+       command's clock check (run signoff-10)
+   * - 22
+     - A gate left closed in shift mode would stop the SRAMs' clocks and
+       leave their outputs unknown to the scan flip-flops behind them.
+     - serious
+     - ``scan_en`` opens every SRAM gate, as it opens the block's other
+       gates.
+     - scan shift through every chain and the four-state run on both
+       grades' final netlists (run signoff-10)
+   * - 23
+     - A gate whose enable differs from the chip enable would drop an
+       access or add one.
+     - serious
+     - The gate's enable is the chip enable itself, and the chip enable
+       stays on the SRAM's pin, so the SRAM sees exactly the accesses that
+       it saw before.
+     - the twelve testbench runs, unchanged, on the RTL and both grades'
+       netlists; the command's rtl check and the project's equivalence run
+       (run signoff-10)
+   * - 24
+     - The power figures mixed the SRAMs' views with the fixed power that
+       the limits add for each SRAM, so the saving could not be read from
+       them.
+     - minor
+     - ``make power-breakdown`` gives the views and the fixed part apart,
+       by SRAM with its enable duty.
+     - run signoff-10 (section Power of the specification)
 
 2 Checked and found sound
 =========================

@@ -251,12 +251,13 @@ Clock tree
 Each clock has one tree of LVT buffers (BUFx4 to BUFx12), built at the SS
 corner with a skew bound of 30 ps and a slew aim of 45 ps. The clock gates
 sit in the tree like buffers, and their branches are balanced with the rest.
-The SRAM clock pins are kept off the tree while it is built, because the
-tree builder would give them a tree of their own, clocked far from their
-registers. Each SRAM then gets a BUFx12 of its own, a sibling of the
-ungated leaf buffer nearest to it, placed halfway between that buffer and
-the SRAM's clock pin, so that the SRAM is clocked with the registers of
-that branch and neither wire grows long.
+Each SRAM is clocked through a gate of its own (section Power). The SRAM
+gates are kept off the tree while it is built, because the tree builder
+would give the SRAMs a tree of their own, clocked far from their
+registers. Each gate then becomes a sibling of the ungated leaf buffer
+nearest to its SRAM and stands against the SRAM's pin edge, so that the
+SRAM is clocked near the registers of that branch and the gate drives only
+a short wire.
 
 The slew on clock paths is limited to 60 ps at every corner and mode
 (``set_max_transition -clock_path``). The sign-off command holds the clock
@@ -270,16 +271,17 @@ slew at every pin of both trees (buffers, clock gates, SRAM and flip-flop
 clock pins) at each corner and mode of the final layout.
 
 The clock figures of the final layout at SS are given below (run
-signoff-06). Insertion delay and skew are the sign-off command's figures,
+signoff-10). Insertion delay and skew are the sign-off command's figures,
 and the slew is the clock slew script's.
 
 ==============================  ==============================================
 Figure                          Value
 ==============================  ==============================================
-clk insertion delay, mean       320 ps
-clk skew at the flip-flops      19.6 ps
-ring_clk insertion delay, mean  230 ps
-Worst clock path slew           47.4 ps
+clk insertion delay, mean       346 ps
+clk skew at the flip-flops      25.6 ps
+ring_clk insertion delay, mean  296 ps
+Worst clock path slew           51.6 ps
+SRAM clocks after the mean      22 to 42 ps (flow's clock report, power-01)
 ==============================  ==============================================
 
 Floorplan
@@ -398,6 +400,30 @@ block does not give. It may lie up to 5 ps above it, which costs the
 integrator under 1% of the period and is still far below the error of a
 wrong corner or a missing derate (tens of ps).
 
+Two inputs break the premise that both sides differ only by interpolation.
+The setup arcs of ``smp_valid`` and ``res_ready`` lie 2 to 7 ps above flat
+timing, while the data inputs lie within 0.4 ps. At 1.125 GHz in run
+signoff-10, ``smp_valid`` is +6.97 ps (rise) and +5.98 ps (fall) at SS, over
+the 5 ps bound, and is listed open. The following was tried on the final
+layout at SS. Timing ``res_ready`` flat with an ideal ramp of 0 to 40 ps in
+place of the driving cell moves the flat figure along the model's table at
+a constant distance (4.3 ps rise, 4.7 ps fall), so neither the input slew
+nor the interpolation causes it. The driving cell's own input slew moves the
+flat figure by under 0.3 ps. Holding the scan input of the capturing scan
+flip-flop at 1 or leaving it free gives the same flat figure, so the
+flip-flop's conditional setup arcs do not cause it. Cutting every clock
+gate's enable out of the timing changes the model by nothing. The model
+writer, run inside the flat timing session with its constraints, writes the
+same arcs as the hand-off view. The offset therefore comes from how the
+writer forms these two arcs, on paths of two to four stages through hold
+buffers into the ready and counter registers. For ``smp_valid`` it also
+grows with the port's slew, faster than flat timing does. The writer's
+method is not documented, and the mechanism inside it was not found. The
+offset is on the safe side: the model asks the integrator for up to 7 ps
+more setup time at these two pins than the block needs.
+
 .. include:: spec/speed_grade.rst
+
+.. include:: spec/power.rst
 
 .. include:: spec/verification.rst

@@ -120,7 +120,7 @@ Clock tree and hold
 -------------------
 
 The tree is built as for the block: LVT buffers, a 30 ps skew bound and a
-45 ps slew aim at SS, the SRAMs on their own buffers among their registers,
+45 ps slew aim at SS, the SRAMs on their own gates among their registers,
 and 60 ps of clock path slew at every corner. A 30 ps bound is 3.6% of the
 period, and the grade's routed skew was 12.6 ps at SS and 15.3 ps at FF on
 the flow's extraction (grade-01 run B), with 349 ps of mean insertion at
@@ -162,3 +162,7 @@ The grade's layout (grade-01 run B) signs off with the sign-off command's
 whole run and every own script (run signoff-08): +19.5 ps of setup slack at
 SS, +8.0 ps of hold slack at FF, 75.5% RVT and 6.6% SLVT, 2.39% of static
 IR drop, and leakage at TT of 1.002 mW before recovery and 0.981 mW after.
+With the SRAM clock gates (section Power), the grade's layout of run
+power-01 signs off again (run signoff-10): +19.0 ps of setup slack at SS,
++6.5 ps of hold slack at FF, 75.3% RVT and 7.7% SLVT, 1.43% of static
+IR drop, and 38.78 mW at TT on the workload.

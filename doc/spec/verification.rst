@@ -434,11 +434,17 @@ cannot name them alone.
 Mutants
 -------
 
-The mutant check was last run with the bench and coverage by the command
-below. It caught 29 of the 30 mutants drawn over all modules (96.7%) and 19
-of the 20 drawn in control logic (95.0%). The run before the check of the
-first ``smp_ready`` after a reset caught 28 (93.3%) and 19 (95.0%), and the
-run before the new cases 27 (90.0%) and 18 (90.0%).
+The mutant check was last run in the whole sign-off run of the RTL with
+the SRAM clock gates (run signoff-10). It caught 30 of the 30 mutants drawn
+over all modules (100%) and 19 of the 20 drawn in control logic (95.0%).
+The command set aside two draws by its rule for RAM pins, without a proof,
+and drew others: the solver store's enable stuck at 1 where it reaches the
+SRAM's ``ce_in`` (the same change as the survivor below), and bit 0 of the
+solver's ``step`` stuck at 1 in the store's write enable. Before the gates,
+the run with the bench and coverage by the command below caught 29 (96.7%)
+and 19 (95.0%); the run before the check of the first ``smp_ready`` after a
+reset caught 28 (93.3%) and 19 (95.0%), and the run before the new cases 27
+(90.0%) and 18 (90.0%).
 
 .. code-block:: sh
 
@@ -446,7 +452,7 @@ run before the new cases 27 (90.0%) and 18 (90.0%).
        -j 4 --out build/signoff/function
 
 The survivors of the earlier runs are listed below with their outcome. The
-two mutants marked equivalent are the only survivors of the last run.
+fold's step limit is the only survivor of the last run.
 
 .. list-table::
    :header-rows: 1
