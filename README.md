@@ -12,52 +12,55 @@ of the same block closes at 1.2 GHz (833 ps) in the same outline, with the
 same RTL, ports, pin order and macros; it carries 400 Msamples/s, 7% above
 a 2160p30 4:2:0 program.
 
-This is release 1.1: the 1.125 GHz block of release 1.0, unchanged, and the
-1.2 GHz grade.
+This is release 1.2: both grades with each SRAM's clock gated by its
+accesses, which takes the power at TT on the workload from 54.8 to 37.6 mW
+at 1.125 GHz and from 57.8 to 38.78 mW at 1.2 GHz, with the same function,
+ports, outline, pin order and macro placement.
 
-![Routed layout of the 1.125 GHz block, run signoff-06](runs/signoff-06.png)
+![Routed layout of the 1.125 GHz block, run power-01 (signed off in signoff-10)](runs/power-01.png)
 
-![Routed layout of the 1.2 GHz grade, run grade-01 (signed off in signoff-08)](runs/grade-01.png)
+![Routed layout of the 1.2 GHz grade, run power-01 (signed off in signoff-10)](runs/power-01-1200.png)
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-figures of both grades. The 1.125 GHz figures come from run signoff-06
-(`runs/`): the sign-off command's whole run in both modes, with every own
-script, on the layout built in an empty build folder from commit
-`f391c26`. The 1.2 GHz figures come from run signoff-08: the same for
-`signoff/tamega_alf_1200.toml` on the grade's layout of commit `1f596a6`.
-Coverage and mutant figures come from `make function` with the testbench
-of commit `d8a86fb` (the grade's run gave the same). The 1.125 GHz layout
-is the one of release 1.0 (signoff-07). The release run of 1.1 (signoff-09,
-from a clean checkout of `2e167c5`) passed for both grades with every
-figure of the table equal. SRAM timing and power rest on typical-only views and are
-estimates, and the IR drop rests on assumed feed points.
+figures of both grades, from run signoff-10 (`runs/`): the sign-off
+command's whole run in both modes and every own script, on the layouts
+built in an empty build folder from a clean checkout of commit `b0ed032`.
+Every own script passed but the timing model check of the 1.125 GHz block
+at SS (below).
+SRAM timing and power rest on typical-only views and are estimates, and the
+IR drop rests on assumed feed points.
 
-| Target | Goal | 1.125 GHz (signoff-06) | 1.2 GHz (signoff-08) | State |
+| Target | Goal | 1.125 GHz | 1.2 GHz | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +32.2 ps (func), +6,589 ps (shift) | setup slack +19.5 ps (func), +6,665 ps (shift) | met |
-| Hold, also at FF | no violation | +7.9 ps at FF, +23.9 ps at SS | +8.0 ps at FF, +25.2 ps at SS | met |
+| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +19.6 ps (func), +6,521 ps (shift) | setup slack +19.0 ps (func), +6,582 ps (shift) | met |
+| Hold, also at FF | no violation | +8.1 ps at FF, +24.1 ps at SS | +6.5 ps at FF, +22.2 ps at SS | met |
 | Ring clock | 200 MHz, asynchronous | 5 ns, crossings check passed | the same | met |
 | Setup and hold uncertainty | 27 ps and 10 ps | in the constraints, checked by the sdc check | the same | met |
 | Port budgets | 360 ps in, 400 ps out, 2.5 ns ring | in the constraints, checked by the sdc check | the same, in absolute time | met |
 | Modes | functional, scan shift at 100 MHz | both timed; 16 chains, 14,375 scan flip-flops, shift simulated | the same | met |
-| Utilization at RTL freeze | 54% | 54.35% at the floorplan (56.61% routed) | 54.56% at the floorplan (57.04% routed) | met |
+| Utilization at RTL freeze | 54% | 54.42% at the floorplan (56.85% routed) | 54.54% at the floorplan (57.15% routed) | met |
 | Outline | 3:2, long side north; die at most 32,202 um2 | core 217.08 x 144.72 um, die 219.24 x 146.88 um (32,202 um2) | the same | met |
-| SLVT share | at most 35% | 5.1% | 6.6% | met |
-| RVT share | at least 30% | 78.3% | 75.5% | met |
-| Static IR drop | at most 3% per rail | 2.25% (estimate) | 2.39% (estimate) | met |
-| Clock path slew | 60 ps (specification) | 47.4 ps at SS | 46.7 ps at SS | met |
+| SLVT share | at most 35% | 6.0% | 7.7% | met |
+| RVT share | at least 30% | 78.7% | 75.3% | met |
+| Static IR drop | at most 3% per rail | 1.39% (estimate) | 1.43% (estimate) | met |
+| Clock path slew | 60 ps (specification) | 51.6 ps at SS | 54.5 ps at SS | met |
 | Throughput | at most 3000 cycles per 1000 samples | 3000 | 3000 | met, no margin |
 | Result latency | at most 100,000 cycles | 46,224 at most over the bench runs (27,908 in the workload run) | the same | met |
-| Leakage at TT | recorded before and after Vt recovery | 0.984 mW before, 0.967 mW after | 1.002 mW before, 0.981 mW after | met |
-| Power at TT, workload | recorded | 54.81 mW (SRAMs' views 38.64 mW) | 57.79 mW (SRAMs' views 40.07 mW) | recorded |
-| Cells | about 50,000 (estimate) | 62,357 synthesized, 69,957 placed at L = 18 | 62,990 synthesized, 71,262 placed | planned size corrected to about 62,000 |
+| Power at TT, workload | at most 40.0 mW; 41.5 mW for the grade | 37.55 mW (54.81 in release 1.1) | 38.78 mW (57.79 in release 1.1) | met |
+| Standard cells' power | up by no more than the SRAM gates and their logic | 16.49 mW (16.17 in release 1.1; the gates 0.009) | 17.48 mW (17.73 in release 1.1) | open at 1.125 GHz (below); met at 1.2 GHz |
+| Leakage at TT | recorded before and after Vt recovery | 0.990 mW before, 0.969 mW after | 1.019 mW before, 0.988 mW after | met |
+| Cells | about 50,000 (estimate) | 62,639 synthesized, 70,868 placed at L = 18 | 63,084 synthesized, 71,908 placed | planned size corrected to about 62,000 |
 | Coverage | 90% of lines and branches | 99.72% and 99.46% | the same | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | the same | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | the same | met |
 
-The block is flat and has one level, so flat timing across a hierarchy
-does not apply: the sign-off command times the whole layout at once.
+The power at TT holds 16.5 mW that the specification's limits add for the
+seven SRAMs (the requirements' 3 mW and 1.5 mW, assumed for the IR
+analysis), on top of the SRAMs' own views: 4.56 mW at 1.125 GHz (22.14
+mW in release 1.1) and 4.80 mW at 1.2 GHz (23.57 mW). The block is flat
+and has one level, so flat timing across a hierarchy does not apply: the
+sign-off command times the whole layout at once.
 
 ## Closed and open
 
@@ -66,57 +69,65 @@ reference model with its generated cases; the full-size RTL of every unit at
 L = 18, frozen with the outline and the pin order; the self-checking
 testbench (12 runs, all passing), coverage and mutants; constraints in both
 modes, with a clock path slew limit; the flow from synthesis to GDS, with
-the scan chains restitched along the clock tree's leaves and leakage
-recovery by threshold swaps on the routed database; the hand-off views and
-the integration notes; the sign-off command's whole run, SIGNOFF PASS, the
-leakage stage's frozen check and every own sign-off script passing, for the
-1.125 GHz block (signoff-06) and for the 1.2 GHz grade (signoff-08).
-`signoff/pending` holds no row.
+the scan chains restitched along the clock tree's leaves, the SRAM clock
+gates on the register tree and leakage recovery by threshold swaps on the
+routed database; the hand-off views and the integration notes; the sign-off
+command's whole run, SIGNOFF PASS, and the leakage stage's frozen check for
+both grades (signoff-10), with every own script passing but one (below).
 
-The 1.2 GHz grade: the released layout timed at 833 ps, by path class and
-unit, the budgets at 833 ps, the threshold plan and the settings by grade
-are in the specification (section Speed grade 1.2 GHz) and run grade-01.
-The grade needed no RTL change, so the 1.125 GHz block of release 1.0 stands
-as it was.
+The SRAM clock gates: the power by SRAM and unit, the gating, the budgets of
+the paths that it touches and the clock tree of the gated branches are in
+the specification (section Power) and run power-01. The function did not
+change: the locked testbench passes unchanged on the RTL and on both
+grades' netlists.
 
-Release 1.0 is commit `4d7606e` (signoff-07). Release 1.1 is commit
-`2e167c5` (tag `release-1.1`); its release run, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout, ended SIGNOFF PASS for both
-grades with the release bars, the frozen checks and every own script
-passing (signoff-09).
+Releases, each named by the commit that its release run built:
 
-Open, and listed in the run records or the specification:
+- 1.0: `4d7606e` (signoff-07), the 1.125 GHz block.
+- 1.1: `2e167c5` (signoff-09), the 1.125 GHz block of 1.0 and the 1.2 GHz
+  grade.
+- 1.2: the commit titled "Release 1.2" (release run signoff-11), both grades with the SRAM clock gates.
 
-- Two mutants survive, the SRAM enable of the solver's store stuck at 1
-  and one step limit of the fold stuck at 1. The verification section of
-  the specification argues that both are equivalent.
+Open, and listed in the run records, the specification or `signoff/pending`:
+
+- The timing model of the 1.125 GHz block at SS lies +6.97 ps (rise) and
+  +5.98 ps (fall) above flat timing at `smp_valid`, over the
+  specification's 5 ps bound, so the project's Liberty check fails at SS
+  (`signoff/pending`, row `liberty-ports`). The offset is on the safe
+  side. `smp_valid` and `res_ready` show it at every corner of both grades
+  (2 to 7 ps); the data inputs lie within 0.4 ps. It was traced to the
+  model writer's arcs for these two inputs, but not to its mechanism
+  (specification, section Hand-off views).
+- The standard cells' power at 1.125 GHz rose by 0.32 mW, where the gates
+  take 0.009 mW: the new layout's clock tree has 1,065 buffers against
+  840 (+0.21 mW) and 4,073 hold buffers against 3,693 (+0.045 mW).
+  At 1.2 GHz they fell by 0.25 mW (903 clock buffers against 1,066).
+- The SRAMs are clocked 22 to 42 ps (1.125 GHz) and 31 to 50 ps (1.2 GHz)
+  after the mean of their registers at SS, through the gate and a buffer;
+  hanging each gate one level higher in the tree was not tried (power-01).
 - The throughput goal is met exactly (3000 cycles per 1000 samples), with
   no margin, at both grades.
-- The leakage stage judges only the worst slack of each mode and corner,
-  and its 7 ps guard for the extraction was measured on the 1.125 GHz
-  layout (leak-01) and not measured again on the grade's.
-- 3,693 hold buffers remain in the 1.125 GHz block (route-04), and about
-  4,150 in the grade (grade-01), on short paths between leaves and at the
-  SRAM inputs, which the requirements' 10 ps hold uncertainty and the
-  macros' 50 ps hold call for.
-- The grade's worst setup slack, +19.5 ps at SS, is set by the repair's aim
-  on the close classes (the lane and solver multipliers and the solver's
-  ESAO engine); the threshold plan for registers raised the flow's figure
-  by only 1 ps (grade-01).
-- The sign-off command's rtl check rests 705 of its 43,970 compare points
-  (697 for the grade; lane accumulator and partial product bits) on random
-  simulation. The final netlist of each grade is also proved equal to the
-  RTL by the project's equivalence run (`make final-equivalence`), with
-  scan held off. That run found a changed output inverter, but for one gate
-  changed deep in a lane it ended with no answer at its one-hour budget
-  (which fails the target).
+- The leakage stage judges only the worst slack of each mode and corner.
+  Its 7 ps guard for the extraction was measured again on both grades'
+  layouts with `make extraction-guard`: timed in the layout tool, the
+  stage's extraction read at most 0.35 ps (SS) and 0.23 ps (FF) more setup
+  slack than the command's parasitics at 1.125 GHz, and 0.27 and 5.23 ps
+  at 1.2 GHz. That does not cover a difference between the two timers.
+- One mutant survives (a step limit of the fold stuck at 1), which the
+  verification section of the specification argues is equivalent.
+- The sign-off command's rtl check rests 699 of its 43,977 compare points
+  at 1.125 GHz (lane partial product bits) on random simulation. The final
+  netlist of each grade is also proved equal to the RTL by the project's
+  equivalence run (`make final-equivalence`), with scan held off. That run
+  found a changed output inverter, but for one gate changed deep in a lane
+  it ended with no answer at its one-hour budget (which fails the target).
 - The SRAMs have typical-only views, so paths through them, their power
   and the IR drop are estimates. The IR drop also rests on assumed feed
   points.
 - The flow's own LVS target fails as installed and is not run. The kit has
   no LVS deck, so the command's LVS traces metal and vias to the cells'
-  pins without device extraction, and its DRC deck samples 66 of the die's
-  330 windows.
+  pins without device extraction, and its DRC deck samples 66 of the
+  die's 330 windows.
 
 ## Using the repository
 
@@ -125,7 +136,8 @@ unit tests, checks the committed cases against the model, runs the sign-off
 command's lock, design, bench, coverage and mutant checks, and then, for
 both grades side by side, the flow through global placement with its
 checks, the equivalence proof and the early sign-off. It took about
-12 minutes on 15 cores (commit `6f031b4`, a clean clone with an empty HOME).
+14 minutes on 15 cores shared with a sign-off run (commit `b0ed032`, a
+clean clone with an empty HOME).
 
 `GRADE` selects the grade of every flow target: `GRADE=1125` (the default)
 builds the 1.125 GHz block into `build/flow`, `GRADE=1200` the 1.2 GHz grade
@@ -161,8 +173,11 @@ Other targets: `make bench` (testbench only), `make cases` (regenerate
 `make route`, `make final`, `make gds`, `make picture`,
 `make routed-picture`, `make vt-mix`, `make utilization`,
 `make check-floorplan`, `make liberty-ports`, `make final-equivalence`,
-and `make path-classes` (near and failing endpoints of a stage by path
-class and unit, as the run records give them).
+`make path-classes` (near and failing endpoints of a stage by path
+class and unit, as the run records give them), `make power-breakdown`
+(the last sign-off run's power by SRAM, unit and cell kind, with each
+SRAM's enable duty) and `make extraction-guard` (the leakage stage's
+extraction against the last sign-off run's parasitics).
 
 Required tools: the sign-off command `signoff` (its verdict is the project's
 sign-off), Verilator, OpenROAD, Yosys, KLayout, Python 3.11 and the ASAP7
