@@ -25,4 +25,5 @@ signoff-09,"rtl L=18, release commit 2e167c5, clean checkout",release sign-off P
 power-01a,"rtl L=18, SRAM clock gates, gate halfway (1.125 GHz / 1.2 GHz)",5_4_fill (flow extraction),12.1 / 17.2,0.0,8.1 / 7.6,-,-,11019.1 / 11125.8,70634 / 71834,-
 power-01b,"rtl L=18, SRAM clock gates, gate at the pin edge, commit 2c16219 (1.125 GHz / 1.2 GHz)",5_4_fill (flow extraction); clock slew script failed at SS,12.2 / 17.2,0.0,8.0 / 7.4,-,-,10998.3 / 11106.6,70402 / 71560,-
 power-01c,"rtl L=18, SRAM clock gates, gate and buffer, commit b0ed032 (1.125 GHz / 1.2 GHz)",5_4_fill (flow extraction),13.8 / 13.9,0.0,8.3 / 6.5,0,0,11039.6 / 11134.7,70868 / 71908,56.85 / 57.15
-signoff-10,"rtl L=18, commit b0ed032, clean checkout (1.125 GHz / 1.2 GHz)",sign-off PASS for both grades; own scripts pass but the Liberty check at SS of 1.125 GHz,19.6 / 19.0,0.0,8.1 / 6.5,0,0,11039.6 / 11,135,70868 / 71,908,56.85 / 57.15
+signoff-10,"rtl L=18, commit b0ed032, clean checkout (1.125 GHz / 1.2 GHz)",sign-off PASS for both grades; own scripts pass but the Liberty check at SS of 1.125 GHz,19.6 / 19.0,0.0,8.1 / 6.5,0,0,11039.6 / 11134.7,70868 / 71908,56.85 / 57.15
+signoff-11,"rtl L=18, release commit d3859cb, clean checkout (1.125 GHz / 1.2 GHz)",release sign-off PASS for both grades; own scripts pass but the Liberty check at SS of 1.125 GHz,19.6 / 19.0,0.0,8.1 / 6.5,0,0,11039.6 / 11134.7,70868 / 71908,56.85 / 57.15

@@ -28,7 +28,11 @@ figures of both grades, from run signoff-10 (`runs/`): the sign-off
 command's whole run in both modes and every own script, on the layouts
 built in an empty build folder from a clean checkout of commit `b0ed032`.
 Every own script passed but the timing model check of the 1.125 GHz block
-at SS (below).
+at SS (below). The release run of 1.2 (signoff-11, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of `d3859cb`, 109 minutes on
+15 cores) gave SIGNOFF PASS with the release bars for both grades, the
+record compared (17 of 17 figures), both frozen checks and the same own
+scripts; its final DEFs equal signoff-10's.
 SRAM timing and power rest on typical-only views and are estimates, and the
 IR drop rests on assumed feed points.
 
@@ -86,7 +90,7 @@ Releases, each named by the commit that its release run built:
 - 1.0: `4d7606e` (signoff-07), the 1.125 GHz block.
 - 1.1: `2e167c5` (signoff-09), the 1.125 GHz block of 1.0 and the 1.2 GHz
   grade.
-- 1.2: the commit titled "Release 1.2" (release run signoff-11), both grades with the SRAM clock gates.
+- 1.2: `d3859cb` (signoff-11), both grades with the SRAM clock gates.
 
 Open, and listed in the run records, the specification or `signoff/pending`:
 
