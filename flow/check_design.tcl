@@ -36,7 +36,10 @@ proc idle_port {object side} {
   return [expr {![regexp -line {\(MET\)|\(VIOLATED\)|\(unconstrained\)|^\S+ \(output\)|^\S+/\S+ \(} $paths]}]
 }
 
+# A spare flip-flop's clock is tied low until an engineering change takes
+# it, so its clock pin is the one unclocked register pin allowed.
 set idle_names {}
+set spare_clocks 0
 with_output_to_variable setup_text { check_setup -verbose }
 puts -nonewline $setup_text
 set warning ""
@@ -44,6 +47,8 @@ set open_items {}
 foreach line [split $setup_text "\n"] {
   if {[regexp {^Warning: (.*)$} $line -> warning]} {
     dict set open_items $warning {}
+  } elseif {$warning ne "" && [regexp {unclocked} $warning] && [regexp {^\s+spare_\d+_ff/CLK$} $line]} {
+    incr spare_clocks
   } elseif {$warning ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
     set side [expr {[string match "*output*" $warning] ? "-to" : "-from"}]
     if {[idle_port $name $side]} {
@@ -54,6 +59,10 @@ foreach line [split $setup_text "\n"] {
   }
 }
 dict for {warning names} $open_items {
+  if {![llength $names] && [regexp {unclocked} $warning] && $spare_clocks > 0} {
+    regexp {There are (\d+) } $warning -> count
+    if {[info exists count] && $count == $spare_clocks} continue
+  }
   if {[llength $names] || ![regexp {ports? missing} $warning]} {
     lappend failures "check_setup: $warning [lrange $names 0 4]"
   }
@@ -135,6 +144,7 @@ foreach exception $exception_record::found {
   }
 }
 
+puts "CHECK $spare_clocks spare flip-flops with a tied clock"
 puts "CHECK [llength $exception_record::found] exceptions, $checked_ends ends with paths"
 if {[llength $idle_names]} {
   puts "CHECK [llength [lsort -unique $idle_names]] ports reach no path yet: [lsort -unique $idle_names]"

@@ -15,7 +15,7 @@ CHECK_THREADS        ?= 4
 OPENROAD_CHECK       ?= openroad -no_init -exit -threads $(CHECK_THREADS)
 
 SIGNOFF_SCRIPTS       = scan-shift four-state final-pins clock-slew clock-skew final-vt-mix final-utilization \
-                        liberty-ports final-equivalence
+                        spares liberty-ports final-equivalence
 
 export CHECK_THREADS
 
@@ -58,6 +58,16 @@ final-pins:
 
 final-vt-mix:
 	python3 flow/scripts/vt_mix.py $(FINAL_DEF)
+
+# Spare clusters as placed, tied and free, and their reach from every
+# register (specification, engineering changes)
+SPARE_DEF       ?= $(FINAL_DEF)
+SPARE_REFERENCE ?= $(RESULTS_DIR)/3_1_global_place.def
+SPARE_DISTANCE  ?= 25
+
+spares:
+	python3 flow/scripts/spare_report.py --platform $(PLATFORM_DIR) --reference $(SPARE_REFERENCE) \
+	  --bound-um $(SPARE_DISTANCE) $(SPARE_DEF)
 
 # The 54% target is the scan netlist's cells and the macros over the frozen
 # core, read at the floorplan of the same build; the final figure, with the
@@ -130,5 +140,5 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "SIGNOFF SCRIPTS FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF SCRIPTS PASS"
 
-.PHONY: scan-shift four-state final-pins final-vt-mix final-utilization final-spef clock-slew clock-skew final-equivalence \
+.PHONY: spares scan-shift four-state final-pins final-vt-mix final-utilization final-spef clock-slew clock-skew final-equivalence \
         signoff-scripts

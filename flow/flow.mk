@@ -49,6 +49,10 @@ export MACRO_ROW_HALO   ?= 1.0
 # Pins
 export PIN_ORDER        ?= flow/pin_order.txt
 
+# Spare-cell clusters: grid pitch in um (specification, engineering changes)
+export SPARE_PITCH_X    ?= 18.0
+export SPARE_PITCH_Y    ?= 16.0
+
 # Global placement
 export PLACE_DENSITY    ?= 0.60
 export CELL_PAD         ?= 0
@@ -123,7 +127,7 @@ $(eval $(call stage,2_3_taps,tapcell,$(RESULTS_DIR)/2_2_macros.odb))
 $(eval $(call stage,2_4_pdn,pdn,$(RESULTS_DIR)/2_3_taps.odb))
 $(eval $(call stage,2_5_pins,pin_place,$(RESULTS_DIR)/2_4_pdn.odb $(PIN_ORDER)))
 $(eval $(call stage,2_6_scan,scan_swap,$(RESULTS_DIR)/2_5_pins.odb))
-$(eval $(call stage,3_1_global_place,global_place,$(RESULTS_DIR)/2_6_scan.odb))
+$(eval $(call stage,3_1_global_place,global_place,$(RESULTS_DIR)/2_6_scan.odb flow/spares.tcl))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb flow/scan_units.tcl))
 $(eval $(call stage,3_3_repair_design,repair_design,$(RESULTS_DIR)/3_2_scan_stitch.odb))
 $(eval $(call stage,3_4_detail_place,detail_place,$(RESULTS_DIR)/3_3_repair_design.odb))
@@ -373,6 +377,7 @@ ci-flow:
 	$(MAKE) $(REPORTS_DIR)/$(CI_STAGE).checked
 	$(MAKE) utilization
 	$(MAKE) check-floorplan vt-mix CHECK_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
+	$(MAKE) spares SPARE_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
 	$(MAKE) equivalence EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) early CHECK_DEF=$(RESULTS_DIR)/$(CI_STAGE).def
 

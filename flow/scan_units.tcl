@@ -42,6 +42,7 @@ proc scan_flops {block} {
   set flops [dict create clk {} ring_clk {}]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set clock [clock_of [[$inst findITerm CLK] getNet]]
     if {![dict exists $flops $clock]} {
       error "scan: [$inst getName] is clocked from '$clock', not clk or ring_clk"

@@ -24,7 +24,7 @@ def main():
     margin = arguments.core_margin
     core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
 
-    cells = taps = macros = 0.0
+    cells = taps = macros = spares = 0.0
     for component in layout.components:
         if component["master"] not in masters:
             sys.exit(f"FAIL {component['master']} has no LEF size")
@@ -35,13 +35,19 @@ def main():
             continue
         elif component["master"].startswith("TAPCELL"):
             taps += width * height
+        elif component["name"].startswith("spare_"):
+            spares += width * height
         else:
             cells += width * height
 
+    # The target holds for the logic; spare clusters are reported on top.
     utilization = 100.0 * (cells + taps + macros) / core_area
     print(f"core_area_um2 {core_area:.1f} cell_area_um2 {cells:.1f} tap_area_um2 {taps:.1f} "
-          f"macro_area_um2 {macros:.1f}")
+          f"macro_area_um2 {macros:.1f} spare_area_um2 {spares:.1f}")
     print(f"utilization_pct {utilization:.2f} target {arguments.target:.1f}")
+    if spares:
+        print(f"utilization_with_spares_pct {100.0 * (cells + taps + macros + spares) / core_area:.2f} "
+              f"spare_share_of_cells_pct {100.0 * spares / cells:.2f}")
     if arguments.tolerance is None:
         return
     if abs(utilization - arguments.target) > arguments.tolerance:
