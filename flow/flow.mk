@@ -292,21 +292,39 @@ layouts:
 # own cores. The sign-off command then runs on one grade at a time, while
 # the own scripts run beside it, one grade after the other (they take a
 # few GB). Every grade is judged, whatever an earlier one gave; the logs
-# are build/signoff_commands.log and build/signoff_scripts.log.
+# are build/signoff_commands.log and build/signoff_scripts.log, and the
+# summary names each grade with what failed in it.
 signoff: layouts
+	@rm -f build/signoff_result_*.txt
 	@( status=0; for grade in $(GRADES); do \
 	    echo "== sign-off command, grade $$grade"; \
-	    $(MAKE) --no-print-directory GRADE=$$grade signoff-command || status=1; \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-command > build/signoff_command_$$grade.log 2>&1; \
+	    result=$$?; cat build/signoff_command_$$grade.log; \
+	    verdict=$$(grep -o "^SIGNOFF [A-Z]*" build/signoff_command_$$grade.log | head -1 | cut -d" " -f2); \
+	    if [ $$result -eq 0 ] && [ "$$verdict" = PASS ]; then echo passed; \
+	    else echo "failed (verdict $${verdict:-missing}, exit $$result)"; status=1; fi \
+	      > build/signoff_result_$${grade}_command.txt; \
 	  done; exit $$status ) > build/signoff_commands.log 2>&1 & commands=$$!; \
 	( status=0; for grade in $(GRADES); do \
 	    echo "== own scripts, grade $$grade"; \
-	    $(MAKE) --no-print-directory -k GRADE=$$grade signoff-scripts || status=1; \
+	    $(MAKE) --no-print-directory -k GRADE=$$grade signoff-scripts > build/signoff_scripts_$$grade.log 2>&1; \
+	    result=$$?; cat build/signoff_scripts_$$grade.log; \
+	    if [ $$result -eq 0 ] && grep -q "^SIGNOFF SCRIPTS PASS" build/signoff_scripts_$$grade.log; then echo passed; \
+	    else echo "failed ($$(sed -n "s/^SIGNOFF SCRIPTS FAIL: *//p" build/signoff_scripts_$$grade.log | tr -s " " ", "))"; status=1; fi \
+	      > build/signoff_result_$${grade}_scripts.txt; \
 	  done; exit $$status ) > build/signoff_scripts.log 2>&1 & scripts=$$!; \
-	failed=""; wait $$commands || failed="$$failed command"; wait $$scripts || failed="$$failed scripts"; \
+	wait $$commands; wait $$scripts; \
 	grep -v "^ *note:" build/signoff_commands.log | grep -E "^(== |PASS|FAIL|N/A|SIGNOFF|ERROR)"; \
 	grep -E "^(== |[A-Z -]*PASS|[A-Z -]*FAIL|CLOCK|EQCHECK)" build/signoff_scripts.log; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF FAILED:$$failed (grades $(GRADES))"; exit 1; fi; \
-	echo "SIGNOFF PASSED for grades $(GRADES)"
+	echo "== summary"; failed=""; \
+	for grade in $(GRADES); do \
+	  command=$$(cat build/signoff_result_$${grade}_command.txt 2>/dev/null || echo "failed (no result)"); \
+	  own=$$(cat build/signoff_result_$${grade}_scripts.txt 2>/dev/null || echo "failed (no result)"); \
+	  echo "grade $$grade: sign-off command $$command; own scripts $$own"; \
+	  case "$$command $$own" in *failed*) failed="$$failed $$grade";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off, grades failing:$$failed"; exit 1; fi; \
+	echo "make signoff: every grade signed off ($(GRADES))"
 
 # Leakage before recovery: the same layout built without the threshold
 # swaps into $(BUILD)_before, timed and powered by the sign-off command, so
