@@ -40,8 +40,8 @@ constraints as sign-off does. They do not enter the timing models.
 In the 1.125 GHz block the cone of 95 of the 96 data inputs is a chain of
 buffers (the port buffer and two to four hold buffers) into one port
 register. ``smp_data[81]`` passes six gates, and in the 1.2 GHz grade
-twelve data inputs pass gates, one of them a reconvergent one. All of
-these lie within 0.35 ps of flat timing. The cones of ``smp_valid`` and
+eleven data inputs pass gates, one of them a reconvergent one. All of
+these lie within 0.4 ps of flat timing at every corner. The cones of ``smp_valid`` and
 ``res_ready`` hold gates too, and two features of them were tried:
 
 - Reconvergence. Two inputs of the same gate are reached from the same
