@@ -109,7 +109,7 @@ liberty-ports: $(VIEW_SPEFS) $(if $(filter $(VIEWS_DIR),$(LIBERTY_DIR)),$(VIEW_L
 	for corner in $(VIEW_CORNERS); do \
 	  log=$(VIEWS_LOG_DIR)/liberty_ports_$$corner.log; \
 	  LAYOUT_ODB=$(FINAL_ODB) LAYOUT_SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_$$corner.spef CHECK_CORNER=$$corner \
-	    CHECK_SDC=$(SDC_FUNC) CHECK_THREADS=$(THREADS) \
+	    CHECK_LIBERTY=$(LIBERTY_DIR)/$(VIEW_NAME)_$$corner.lib CHECK_SDC=$(SDC_FUNC) CHECK_THREADS=$(THREADS) \
 	    taskset -c $(PIN_CPUS) $(PNR) flow/checks/liberty_ports.tcl > $$log 2>&1 \
 	    || { tail -20 $$log; failed="$$failed $$corner"; continue; }; \
 	  python3 flow/checks/liberty_ports.py --corner $$corner --liberty $(LIBERTY_DIR)/$(VIEW_NAME)_$$corner.lib \

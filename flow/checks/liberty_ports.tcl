@@ -48,6 +48,29 @@ read_sdc $::env(CHECK_SDC)
 # for itself, so the flat slacks are taken without it.
 set_clock_uncertainty -setup 0 [all_clocks]
 
+# The model writer forms the input arcs with every output at the largest
+# load of its model pin and takes no load from the constraints. The block
+# reads some outputs inside (smp_ready, res_data[63]), so the inputs are timed
+# at those loads too, and the constraints' loads come back for the outputs.
+set model [open $::env(CHECK_LIBERTY)]
+set model_text [read $model]
+close $model
+set constraint_loads {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set start [string first "pin(\"$name\")" $model_text]
+  set header [string range $model_text $start [string first "timing()" $model_text $start]]
+  if {$start < 0 || ![regexp {max_capacitance : ([0-9.]+)} $header -> limit]} {
+    error "liberty ports: no max_capacitance of $name in $::env(CHECK_LIBERTY)"
+  }
+  set net [get_nets -of_objects $port]
+  set loaded [get_property $net capacitance]
+  set_load 0 $port
+  set own [get_property $net capacitance]
+  dict set constraint_loads $name [expr {$loaded - $own}]
+  set_load [expr {$limit - $own}] $port
+}
+
 set clock [get_clocks clk]
 set clock_pin [get_ports clk]
 puts [format "CLOCK clk period %.4f slew_rise %.4f slew_fall %.4f arrival %.4f" \
@@ -75,6 +98,10 @@ foreach name [port_names {smp_valid smp_data[*] res_ready}] {
       [get_property $path slack] [get_property $first arrival] \
       [get_property $port slew_max_$edge]]
   }
+}
+
+dict for {name load} $constraint_loads {
+  set_load $load [get_ports $name]
 }
 
 # ----------------------------------------------------------------------------
