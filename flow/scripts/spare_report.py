@@ -7,7 +7,9 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from layout_files import read_def, read_lef_masters
+from pathlib import Path
+
+from layout_files import PLATFORM_LEFS, read_def, read_lef_masters
 
 SPARE = re.compile(r"^spare_(\d+)_(\w+?)(?:_\d+)?$")
 TIE_NET = re.compile(r"^spare_(\d+)_lo_\d+$")
@@ -33,6 +35,24 @@ def net_connections(def_file):
         if TIE_NET.match(name) or any(instance.startswith("spare_") for instance, _ in pins):
             nets[name] = pins
     return nets
+
+
+def input_pins(platform_dir, wanted):
+    """Return {master: {input pin}} for the given masters, from the platform LEFs."""
+    pins = {}
+    for name in PLATFORM_LEFS:
+        master = pin = None
+        for line in (Path(platform_dir) / "lef" / name).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1] if words[1] in wanted else None
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif master and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                pins.setdefault(master, set()).add(pin)
+            elif master and pin and words[:1] == ["USE"] and words[1].rstrip(";") in ("POWER", "GROUND"):
+                pins.get(master, set()).discard(pin)
+    return pins
 
 
 def centre(component, masters):
@@ -91,13 +111,19 @@ def main():
                 tied[instance].add(pin)
         if tie and (len(drivers) != 1 or len(pins) - 1 > MAX_TIE_FANOUT):
             failures.append(f"tie net {net} has {len(drivers)} drivers and {len(pins) - 1} loads")
+    inputs = input_pins(arguments.platform, {c["master"] for c in spares.values()})
     for name, component in spares.items():
         kind = SPARE.match(name)
         if kind is None:
             failures.append(f"{name} does not follow the spare naming")
             continue
-        if kind.group(2) != "tie" and not tied[name]:
-            failures.append(f"{name} has no tied input")
+        if kind.group(2) == "tie":
+            continue
+        expected = inputs.get(component["master"])
+        if not expected:
+            failures.append(f"{name}: no input pins of {component['master']} in the LEF")
+        for pin in sorted((expected or set()) - tied[name]):
+            failures.append(f"{name}/{pin} is not tied")
 
     # Reach from the registers
     flops = [centre(c, masters) for name, c in spares.items() if name.endswith("_ff")]
