@@ -42,6 +42,21 @@ global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt \
   -guide_file $::env(RESULTS_DIR)/5_1_global_route.guide -verbose
 
 estimate_parasitics -global_routing
+
+# The new routes move the clock arrivals at the leaves, so an end that the
+# repair left just above the margin can fall below it (2.9 ps in run
+# hold-01). Hold is then repaired again on these routes, and only the nets
+# that the repair touched are routed once more.
+if {[worst_slack -min] < $::env(HOLD_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/5_1_global_route_congestion.rpt
+  write_guides $::env(RESULTS_DIR)/5_1_global_route.guide
+  estimate_parasitics -global_routing
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
