@@ -217,7 +217,14 @@ route-04, the hold slack of the extracted layout was at most 8.0 ps below
 the global-route estimate (median 0, 99th percentile 3.3 ps), so the margin
 is that loss. The worst hold slack at FF of the flow's extraction and of
 the sign-off command agreed within 1 ps (route-03 +12.0 ps against
-signoff-03 +11.5 ps).
+signoff-03 +11.5 ps). That estimate was read on the global
+routes written after repair, so it left out the loss from the repair's own
+estimate to those routes. Rerouting the block after repair moves the clock
+arrivals at the leaves, and in release 1.2 it took one scan link of the
+1.2 GHz grade from +9.4 to +6.55 ps, where the grade ended at +6.5 ps
+(run hold-01). The global-route stage therefore repairs hold once more on
+its final routes when an endpoint lies under the margin, and routes only
+the nets that this repair touched.
 
 Leakage recovery
 ----------------
@@ -383,7 +390,8 @@ has one set of RC rules, so the three parasitic views are equal.
 
 The timing models are compared with flat timing of the routed layout at
 each corner. Both are timed from the same extracted parasitics and the same
-functional constraints, with ``clk`` an ideal edge. For an input whose data
+functional constraints, apart from the output loads of the inputs' timing
+(below), with ``clk`` an ideal edge. For an input whose data
 reaches the port at time A and leaves a flat slack S, the block needs
 T - A - S before the clock edge (T is the 889 ps period), which is the
 delay from the port to its register, less the clock arrival there, plus
@@ -400,27 +408,28 @@ block does not give. It may lie up to 5 ps above it, which costs the
 integrator under 1% of the period and is still far below the error of a
 wrong corner or a missing derate (tens of ps).
 
-Two inputs break the premise that both sides differ only by interpolation.
-The setup arcs of ``smp_valid`` and ``res_ready`` lie 2 to 7 ps above flat
-timing, while the data inputs lie within 0.4 ps. At 1.125 GHz in run
-signoff-10, ``smp_valid`` is +6.97 ps (rise) and +5.98 ps (fall) at SS, over
-the 5 ps bound, and is listed open. The following was tried on the final
-layout at SS. Timing ``res_ready`` flat with an ideal ramp of 0 to 40 ps in
-place of the driving cell moves the flat figure along the model's table at
-a constant distance (4.3 ps rise, 4.7 ps fall), so neither the input slew
-nor the interpolation causes it. The driving cell's own input slew moves the
-flat figure by under 0.3 ps. Holding the scan input of the capturing scan
-flip-flop at 1 or leaving it free gives the same flat figure, so the
-flip-flop's conditional setup arcs do not cause it. Cutting every clock
-gate's enable out of the timing changes the model by nothing. The model
-writer, run inside the flat timing session with its constraints, writes the
-same arcs as the hand-off view. The offset therefore comes from how the
-writer forms these two arcs, on paths of two to four stages through hold
-buffers into the ready and counter registers. For ``smp_valid`` it also
-grows with the port's slew, faster than flat timing does. The writer's
-method is not documented, and the mechanism inside it was not found. The
-offset is on the safe side: the model asks the integrator for up to 7 ps
-more setup time at these two pins than the block needs.
+Two inputs depend on the load of an output. The first gate of
+``smp_valid``, the AND of valid and ready, also reads ``smp_ready``, and the
+first gate of ``res_ready`` reads ``res_data[63]`` (``res_data[62]`` in the
+1.2 GHz grade). The timer gives a gate's output the worst slew over its
+inputs, so the load on that output sets the slew, and hence the delay, of
+the stages after the gate. The model writer takes no load from the
+constraints and times the inputs with every output at the maximum
+capacitance of its model pin (46.08 fF, and 92.16 fF for ``smp_ready`` in
+the 1.2 GHz grade). A setup arc cannot depend on the load of another pin, so
+the model holds for any load up to that limit, and at a light load it asks
+for more setup time than the block needs, up to 7 ps at ``smp_valid`` at SS
+with the constraints' 3 fF on ``smp_ready``. The check therefore times the
+inputs with every output at the maximum capacitance of its model pin, and
+the outputs at the constraints' load. On the release 1.2 views every setup
+arc of both grades then lies between 0.24 ps below and 0.52 ps above flat
+timing at every corner (run liberty-02). Cutting the reconvergent arcs in
+these cones changed nothing, and a copy of the layout with a buffer between
+each output that the block reads inside and its port made the arcs
+independent of the load (within 0.45 ps at the constraints' load). The
+earlier attempts (an ideal input ramp in place of the driving cell, the scan
+flip-flop's conditional arcs, the clock gates' enables, the writer run
+inside the flat session) had excluded the rest.
 
 .. include:: spec/speed_grade.rst
 
