@@ -27,3 +27,4 @@ power-01b,"rtl L=18, SRAM clock gates, gate at the pin edge, commit 2c16219 (1.1
 power-01c,"rtl L=18, SRAM clock gates, gate and buffer, commit b0ed032 (1.125 GHz / 1.2 GHz)",5_4_fill (flow extraction),13.8 / 13.9,0.0,8.3 / 6.5,0,0,11039.6 / 11134.7,70868 / 71908,56.85 / 57.15
 signoff-10,"rtl L=18, commit b0ed032, clean checkout (1.125 GHz / 1.2 GHz)",sign-off PASS for both grades; own scripts pass but the Liberty check at SS of 1.125 GHz,19.6 / 19.0,0.0,8.1 / 6.5,0,0,11039.6 / 11134.7,70868 / 71908,56.85 / 57.15
 signoff-11,"rtl L=18, release commit d3859cb, clean checkout (1.125 GHz / 1.2 GHz)",release sign-off PASS for both grades; own scripts pass but the Liberty check at SS of 1.125 GHz,19.6 / 19.0,0.0,8.1 / 6.5,0,0,11039.6 / 11134.7,70868 / 71908,56.85 / 57.15
+spares-01,"rtl L=18, spare clusters, commit 80588f2, 4 threads (1.125 GHz / 1.2 GHz)",5_4_fill (flow extraction); sign-off structure equiv rtl gatesim power pass at 1.125 GHz,18.7 / 12.1,0.0,5.4 / 8.1,-,-,11170.8 / 11299.6,72079 / 73280,-
