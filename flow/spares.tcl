@@ -92,10 +92,16 @@ foreach row [$block getRows] {
 proc nearest_span {gx gy width} {
   set reach_x [expr {$::pitch_x / 2 + $width}]
   set reach_y [expr {$::pitch_y / 2}]
+
+  # A candidate span reaches up to two widths and one row past the search
+  # window, so the keep-outs are gathered over that much more.
+  set row_height [expr {[lindex $::rows 0 1] - [lindex $::rows 0 0]}]
+  set near_x [expr {$reach_x + 2 * $width}]
+  set near_y [expr {$reach_y + $row_height}]
   set boxes {}
   foreach box $::keep_outs {
     lassign $box bx0 by0 bx1 by1
-    if {$bx1 < $gx - $reach_x || $bx0 > $gx + $reach_x || $by1 < $gy - $reach_y || $by0 > $gy + $reach_y} continue
+    if {$bx1 < $gx - $near_x || $bx0 > $gx + $near_x || $by1 < $gy - $near_y || $by0 > $gy + $near_y} continue
     lappend boxes $box
   }
   lappend boxes {0 0 0 0}
