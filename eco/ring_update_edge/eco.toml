@@ -1,0 +1,51 @@
+# ============================================================================
+# eco.toml  Ring update taken at its first edge, on spare cells
+# ============================================================================
+
+# The registered ring_update masks itself one ring_clk cycle later, so that
+# an update held high writes the shadow once (update = port_update &
+# ~update_held). The port register has only QN, so the spare flip-flop
+# samples ~port_update and its QN is update_held. One NOR gives update and a
+# spare inverter gives ~update to every sink that reads ~port_update now.
+# The scan input of the next register in the chain stays on the old net.
+
+nets = ["eco_update_held", "eco_update", "eco_update_n"]
+
+# ----------------------------------------------------------------------------
+# Cuts
+# ----------------------------------------------------------------------------
+
+[[cut]]
+loads_of = "u_ring.port_update$_DFF_P_/QN"
+except   = ["u_ring.port_shift$_DFF_P_/SI"]
+to       = "eco_update_n"
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+[[spare]]
+name  = "spare_084_ff"
+takes = "update_held, on the clock leaf of the port register"
+
+[[spare]]
+name  = "spare_084_nor_0"
+takes = "update"
+
+[[spare]]
+name  = "spare_084_inv_0"
+takes = "~update, for the sinks of ~port_update"
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+
+[connect]
+"spare_084_ff/CLK"  = "@u_ring.port_update$_DFF_P_/CLK"
+"spare_084_ff/D"    = "@u_ring.port_update$_DFF_P_/QN"
+"spare_084_ff/QN"   = "eco_update_held"
+"spare_084_nor_0/A" = "@u_ring.port_update$_DFF_P_/QN"
+"spare_084_nor_0/B" = "eco_update_held"
+"spare_084_nor_0/Y" = "eco_update"
+"spare_084_inv_0/A" = "eco_update"
+"spare_084_inv_0/Y" = "eco_update_n"
