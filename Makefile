@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/eco.mk
 
 SIGNOFF_JOBS ?= 8
 

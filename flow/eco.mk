@@ -1,0 +1,152 @@
+# ============================================================================
+# eco.mk  Metal-only ECOs on the final database and their checks
+# ============================================================================
+
+# make eco ECO=eco/NAME [GRADE=1200] takes the grade's final database,
+# applies eco/NAME/eco.toml (eco_GRADE.toml where a grade needs its own
+# spares) on spare cells, routes the touched nets again and writes the
+# database, DEF, GDS, netlist and views into $(BUILD)/eco/NAME. The RTL and
+# the scripts of the frozen design stay as they are.
+
+ECO             ?=
+ECO_FAULT       ?=
+ECO_NAME         = $(notdir $(patsubst %/,%,$(ECO)))
+ECO_DIR          = $(BUILD)/eco/$(ECO_NAME)$(if $(ECO_FAULT),_fault_$(ECO_FAULT))
+ECO_DESCRIPTION  = $(firstword $(wildcard $(ECO)/eco_$(GRADE).toml) $(ECO)/eco.toml)
+ECO_PATCH        = $(ECO)/rtl.patch
+
+# The start: the grade's final database, DEF and GDS
+ECO_START_ODB   ?= $(FINAL_ODB)
+ECO_START_DEF   ?= $(FINAL_DEF)
+ECO_START_GDS   ?= $(FINAL_GDS)
+
+ECO_PLAN         = $(ECO_DIR)/plan.tcl
+ECO_ODB          = $(ECO_DIR)/$(DESIGN_TOP).odb
+ECO_DEF          = $(ECO_DIR)/$(DESIGN_TOP).def
+ECO_V            = $(ECO_DIR)/$(DESIGN_TOP).v
+ECO_GDS          = $(ECO_DIR)/$(DESIGN_TOP).gds
+ECO_RTL_DIR      = $(ECO_DIR)/source
+ECO_SOURCES      = $(addprefix $(ECO_RTL_DIR)/,$(DESIGN_SOURCES))
+ECO_REPORTS      = $(ECO_DIR)/reports
+
+ECO_SIGNOFF_CONFIG ?= $(if $(filter 1200,$(GRADE)),signoff/tamega_alf_1200_eco.toml,signoff/tamega_alf_eco.toml)
+ECO_SIGNOFF_OUT    ?= build/signoff/eco_$(ECO_NAME)$(if $(filter 1200,$(GRADE)),_1200)
+
+eco_given = @test -n "$(ECO)" -a -f "$(ECO_DESCRIPTION)" || (echo "eco: give ECO=eco/NAME with an eco.toml"; exit 1)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+$(ECO_PLAN): $(ECO_DESCRIPTION) flow/scripts/eco_plan.py
+	$(eco_given)
+	python3 flow/scripts/eco_plan.py $(if $(ECO_FAULT),--fault $(ECO_FAULT)) --out $@ $(ECO_DESCRIPTION)
+
+# The views are made again after every new layout of the change.
+$(ECO_ODB): $(ECO_PLAN) $(ECO_START_ODB) flow/eco.tcl flow/load.tcl
+	@mkdir -p $(ECO_DIR)
+	rm -rf $(ECO_DIR)/views $(ECO_DIR)/views_logs
+	ECO_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_PLAN) STAGE_INPUT=$(ECO_START_ODB) \
+	  taskset -c $(PIN_CPUS) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || (tail -30 $(ECO_DIR)/eco.log; rm -f $@; exit 1)
+	grep -h "^ECO" $(ECO_DIR)/eco.log
+
+$(ECO_DEF) $(ECO_V): $(ECO_ODB)
+	@test -f $@
+
+$(ECO_GDS): $(ECO_DEF) flow/scripts/gds_merge.py
+	taskset -c $(PIN_CPUS) $(PYTHON_EXE) flow/scripts/gds_merge.py --platform $(PLATFORM_DIR) \
+	  --def $(ECO_DEF) --work $(ECO_DIR) --gds $@ > $(ECO_DIR)/gds.log 2>&1 \
+	  || (tail -30 $(ECO_DIR)/gds.log; exit 1)
+	tail -1 $(ECO_DIR)/gds.log
+
+eco-layout: $(ECO_ODB) $(ECO_GDS)
+
+# The views of the change, by the rules of the block's views. The ECO's
+# files are named old (-o), so that the sub-make never rebuilds them from
+# the block's final stage.
+eco-views: eco-layout
+	$(MAKE) --no-print-directory -o $(ECO_ODB) -o $(ECO_DEF) -o $(ECO_V) -o $(ECO_GDS) \
+	  VIEWS_DIR=$(ECO_DIR)/views VIEWS_LOG_DIR=$(ECO_DIR)/views_logs \
+	  FINAL_ODB=$(ECO_ODB) FINAL_DEF=$(ECO_DEF) FINAL_V=$(ECO_V) FINAL_GDS=$(ECO_GDS) views
+
+eco: eco-layout eco-views
+	$(eco_given)
+	@echo "eco: $(ECO_NAME) written to $(ECO_DIR)"
+
+# ----------------------------------------------------------------------------
+# Timing at SS and FF in both modes, start and change
+# ----------------------------------------------------------------------------
+
+eco-timing: $(ECO_ODB)
+	@mkdir -p $(ECO_REPORTS)
+	@rm -f $(ECO_REPORTS)/timing.txt
+	for layout in start=$(ECO_START_ODB) eco=$(ECO_ODB); do \
+	  for mode in func=$(SDC_FUNC) shift=$(SDC_SHIFT); do \
+	    for corner in slow fast; do \
+	      name=$${layout%%=*}_$${mode%%=*}; log=$(ECO_REPORTS)/$${name}_$$corner.log; \
+	      STAGE_INPUT=$${layout#*=} STAGE_NAME=$$name CORNERS=$$corner SDC_FILE=$${mode#*=} \
+	        REPORTS_DIR=$(ECO_REPORTS) taskset -c $(PIN_CPUS) $(PNR) flow/report_stage.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	      grep -h "^STAGE" $$log >> $(ECO_REPORTS)/timing.txt; \
+	    done; \
+	  done; \
+	done
+	cat $(ECO_REPORTS)/timing.txt
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Base layers: every layer below M1 of the kit's layer table equal between
+# the start and the change (XOR per layer), every cell's master, place and
+# orientation equal; the metal and via layers that changed are listed.
+eco-base-layers: $(ECO_GDS) $(ECO_DEF)
+	@test -f $(ECO_START_GDS) -a -f $(ECO_START_DEF) || (echo "FAIL no start GDS or DEF"; exit 1)
+	taskset -c $(PIN_CPUS) $(PYTHON_EXE) flow/checks/base_layers.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --threads $(THREADS) --report $(ECO_DIR)/base_layers.rpt \
+	  $(ECO_START_GDS) $(ECO_GDS) $(ECO_START_DEF) $(ECO_DEF)
+
+# Equivalence of the change's netlist with the patched RTL, scan held off
+# as in the block's own proofs. Only exit 0 passes.
+eco_rtl = rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR) && cp -r rtl $(ECO_RTL_DIR)/ \
+	  && patch -p1 -d $(ECO_RTL_DIR) < $(ECO_PATCH)
+eco_equivalence = $(EQUIV_JOB) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
+	  --netlist $(ECO_V) --work $(ECO_DIR)/equivalence --threads $(THREADS) \
+	  $(addprefix --parameter ,$(DESIGN_PARAMETERS)) $(ECO_SOURCES)
+
+eco-equivalence: $(ECO_V)
+	@test -f $(ECO_PATCH) || (echo "FAIL no $(ECO_PATCH)"; exit 1)
+	$(eco_rtl)
+	$(eco_equivalence)
+
+# The sign-off command's timing, layout and decks on the change, with its
+# frozen check against the start. It needs about 30 GB.
+eco-signoff: eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_NAME) --only timing,layout,decks,frozen \
+	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
+
+# ----------------------------------------------------------------------------
+# The own checks on bad changes
+# ----------------------------------------------------------------------------
+
+# Two changes made from the description at run time: one that resizes a
+# spare gate, which the base-layer check must fail, and one that ties an
+# input of the new logic low, which the equivalence check must fail (exit
+# 1, not equivalent). Each is built in a folder of its own.
+eco-check-faults:
+	$(eco_given)
+	$(MAKE) --no-print-directory eco-layout ECO_FAULT=resize
+	@$(MAKE) --no-print-directory eco-base-layers ECO_FAULT=resize > $(BUILD)/eco/$(ECO_NAME)_fault_resize/check.log 2>&1; \
+	  status=$$?; tail -5 $(BUILD)/eco/$(ECO_NAME)_fault_resize/check.log; \
+	  if [ $$status -ne 0 ] && grep -q "^resized " $(BUILD)/eco/$(ECO_NAME)_fault_resize/base_layers.rpt; then \
+	    echo "FAULT resize: base-layer check failed as it must"; \
+	  else echo "FAULT resize: base-layer check did not fail"; exit 1; fi
+	$(MAKE) --no-print-directory eco-layout ECO_FAULT=function
+	@$(MAKE) --no-print-directory eco-equivalence ECO_FAULT=function > $(BUILD)/eco/$(ECO_NAME)_fault_function/check.log 2>&1; \
+	  tail -3 $(BUILD)/eco/$(ECO_NAME)_fault_function/check.log; \
+	  if grep -q "^EQCHECK exit 1:" $(BUILD)/eco/$(ECO_NAME)_fault_function/check.log; then \
+	    echo "FAULT function: equivalence check failed as it must"; \
+	  else echo "FAULT function: equivalence check did not find the fault"; exit 1; fi
+
+.PHONY: eco eco-layout eco-views eco-timing eco-base-layers eco-equivalence eco-signoff eco-check-faults
