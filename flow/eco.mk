@@ -66,7 +66,7 @@ eco-layout: $(ECO_ODB) $(ECO_GDS)
 # files are named old (-o), so that the sub-make never rebuilds them from
 # the block's final stage.
 eco-views: eco-layout
-	$(MAKE) --no-print-directory -o $(ECO_ODB) -o $(ECO_DEF) -o $(ECO_V) -o $(ECO_GDS) \
+	$(MAKE) --no-print-directory -o $(ECO_ODB) -o $(ECO_DEF) -o $(ECO_V) -o $(ECO_GDS) ECO= \
 	  VIEWS_DIR=$(ECO_DIR)/views VIEWS_LOG_DIR=$(ECO_DIR)/views_logs \
 	  FINAL_ODB=$(ECO_ODB) FINAL_DEF=$(ECO_DEF) FINAL_V=$(ECO_V) FINAL_GDS=$(ECO_GDS) views
 
@@ -122,8 +122,8 @@ eco-equivalence: $(ECO_V)
 
 # The sign-off command's timing, layout and decks on the change, with its
 # frozen check against the start. It needs about 30 GB.
-eco-signoff: eco
-	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_NAME) --only timing,layout,decks,frozen \
+eco-signoff: eco $(SIGNOFF_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_NAME) -D start=$(ECO_START_DEF) --only timing,layout,decks,frozen \
 	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,92 @@
+.. ============================================================================
+.. README.rst  Engineering changes on the routed block
+.. ============================================================================
+
+===================
+Engineering changes
+===================
+
+.. sectnum::
+
+A change to the frozen block is made in metal alone, on the spare cells
+that the layout places in clusters over the rows. The RTL and the flow
+scripts stay as they were, so that ``make final`` still rebuilds the frozen
+database. Each change has a folder here with its description and the RTL
+change it implements, and ``make eco`` applies it to the grade's final
+database.
+
+Folder
+======
+
+A change folder holds the files below.
+
+=====================  ==================================================
+File                   Content
+=====================  ==================================================
+``eco.toml``           the description: new nets, cuts, spares taken and
+                       their connections
+``eco_1200.toml``      optional, a description for the 1.2 GHz grade where
+                       it takes other spares than the block
+``rtl.patch``          the RTL change, applied with ``patch -p1`` to a copy
+                       of ``rtl/`` in the build folder, never to ``rtl/``
+=====================  ==================================================
+
+Description
+===========
+
+The description is TOML with the keys below. A pin is written
+``INSTANCE/PIN``, and a net either by its name or as ``@INSTANCE/PIN``,
+the net on that pin in the start database. Every reference is resolved
+before the first edit.
+
+=================  ==============================================================
+Key                Meaning
+=================  ==============================================================
+``nets``           names of the nets the change creates
+``[[cut]]``        sinks that leave their net: ``loads_of`` a driver pin (every
+                   sink of its net) or a list of ``pins``, less the pins under
+                   ``except``; with ``to``, they join that new net
+``[[spare]]``      a spare cell taken (``name``) and the function it takes
+                   (``takes``, free text for the records)
+``[connect]``      pin of a listed spare = net it joins; a spare input leaves
+                   its tie net, an output was free
+=================  ==============================================================
+
+A spare is taken only while all its inputs are on its cluster's tie nets
+(``spare_NNN_lo_0`` and ``_lo_1``) and its output is free, so a spare used
+by one change cannot be taken again by the next. The clock pin of a spare
+flip-flop must join a clock leaf net of the tree, normally the net on the
+clock pin of a register next to it. Its scan input and scan enable stay
+tied. Existing sinks move only by a cut, and no cell is added, moved,
+resized or swapped.
+
+Flow
+====
+
+The targets below take ``ECO=eco/NAME`` and ``GRADE=1125`` (default) or
+``GRADE=1200``, and write into ``build/flow/eco/NAME`` or
+``build/1200/flow/eco/NAME``.
+
+========================  ================================================================
+Target                    Work
+========================  ================================================================
+``eco``                   the change on the final database: edits, incremental global
+                          route, detailed route of the touched nets; database, DEF,
+                          netlist, GDS and the hand-off views (``views/``)
+``eco-timing``            setup and hold at SS and FF in both modes, start and change,
+                          into ``reports/timing.txt``
+``eco-base-layers``       every layer below M1 equal to the start's (XOR per layer) and
+                          every cell's master, place and orientation equal; lists the
+                          metal and via layers that changed
+``eco-equivalence``       the netlist of the change against the patched RTL, with scan
+                          held off; only exit 0 passes
+``eco-signoff``           the sign-off command's timing, layout, decks and frozen groups
+                          on the change, into ``build/signoff/eco_NAME``
+``eco-check-faults``      both own checks on changes made wrong at run time: a spare
+                          gate resized (base layers must fail) and an input of the new
+                          logic tied low (equivalence must fail)
+========================  ================================================================
+
+The start is the grade's final database, DEF and GDS. ``ECO_START_ODB``,
+``ECO_START_DEF`` and ``ECO_START_GDS`` name another start, such as the
+layout of an earlier change.
