@@ -74,7 +74,8 @@ Target                    Work
                           route, detailed route of the touched nets; database, DEF,
                           netlist, GDS and the hand-off views (``views/``)
 ``eco-timing``            setup and hold at SS and FF in both modes, start and change,
-                          into ``reports/timing.txt``
+                          and the worst paths through each new net and into each spare
+                          flip-flop, into ``reports/timing.txt``
 ``eco-base-layers``       every layer below M1 equal to the start's (XOR per layer) and
                           every cell's master, place and orientation equal; lists the
                           metal and via layers that changed

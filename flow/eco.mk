@@ -78,7 +78,10 @@ eco: eco-layout eco-views
 # Timing at SS and FF in both modes, start and change
 # ----------------------------------------------------------------------------
 
-eco-timing: $(ECO_ODB)
+# The worst figures of start and change, then the worst paths through every
+# new net and into every spare flip-flop taken
+
+eco-timing: $(ECO_ODB) flow/eco_paths.tcl flow/report_stage.tcl
 	@mkdir -p $(ECO_REPORTS)
 	@rm -f $(ECO_REPORTS)/timing.txt
 	for layout in start=$(ECO_START_ODB) eco=$(ECO_ODB); do \
@@ -90,6 +93,15 @@ eco-timing: $(ECO_ODB)
 	        || { tail -20 $$log; exit 1; }; \
 	      grep -h "^STAGE" $$log >> $(ECO_REPORTS)/timing.txt; \
 	    done; \
+	  done; \
+	done
+	for mode in func=$(SDC_FUNC) shift=$(SDC_SHIFT); do \
+	  for corner in slow fast; do \
+	    log=$(ECO_REPORTS)/paths_$${mode%%=*}_$$corner.log; \
+	    ECO_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_PLAN) ECO_MODE=$${mode%%=*} STAGE_INPUT=$(ECO_ODB) CORNERS=$$corner \
+	      SDC_FILE=$${mode#*=} taskset -c $(PIN_CPUS) $(PNR) flow/eco_paths.tcl > $$log 2>&1 \
+	      || { tail -20 $$log; exit 1; }; \
+	    grep -h "^ECO_PATH" $$log >> $(ECO_REPORTS)/timing.txt; \
 	  done; \
 	done
 	cat $(ECO_REPORTS)/timing.txt
