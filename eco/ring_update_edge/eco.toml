@@ -25,15 +25,15 @@ to       = "eco_update_n"
 # ----------------------------------------------------------------------------
 
 [[spare]]
-name  = "spare_084_ff"
+name  = "spare_079_ff"
 takes = "update_held, on the clock leaf of the port register"
 
 [[spare]]
-name  = "spare_084_nor_0"
+name  = "spare_079_nor_0"
 takes = "update"
 
 [[spare]]
-name  = "spare_084_inv_0"
+name  = "spare_079_inv_0"
 takes = "~update, for the sinks of ~port_update"
 
 # ----------------------------------------------------------------------------
@@ -41,11 +41,11 @@ takes = "~update, for the sinks of ~port_update"
 # ----------------------------------------------------------------------------
 
 [connect]
-"spare_084_ff/CLK"  = "@u_ring.port_update$_DFF_P_/CLK"
-"spare_084_ff/D"    = "@u_ring.port_update$_DFF_P_/QN"
-"spare_084_ff/QN"   = "eco_update_held"
-"spare_084_nor_0/A" = "@u_ring.port_update$_DFF_P_/QN"
-"spare_084_nor_0/B" = "eco_update_held"
-"spare_084_nor_0/Y" = "eco_update"
-"spare_084_inv_0/A" = "eco_update"
-"spare_084_inv_0/Y" = "eco_update_n"
+"spare_079_ff/CLK"  = "@u_ring.port_update$_DFF_P_/CLK"
+"spare_079_ff/D"    = "@u_ring.port_update$_DFF_P_/QN"
+"spare_079_ff/QN"   = "eco_update_held"
+"spare_079_nor_0/A" = "@u_ring.port_update$_DFF_P_/QN"
+"spare_079_nor_0/B" = "eco_update_held"
+"spare_079_nor_0/Y" = "eco_update"
+"spare_079_inv_0/A" = "eco_update"
+"spare_079_inv_0/Y" = "eco_update_n"
