@@ -145,7 +145,8 @@ eco-signoff: eco $(SIGNOFF_DESIGN)
 # Two changes made from the description at run time: one that resizes a
 # spare gate, which the base-layer check must fail, and one that ties an
 # input of the new logic low, which the equivalence check must fail (exit
-# 1, not equivalent). Each is built in a folder of its own.
+# 1, not equivalent). Each is built in a folder of its own, the second
+# without its GDS.
 eco-check-faults:
 	$(eco_given)
 	$(MAKE) --no-print-directory eco-layout ECO_FAULT=resize
@@ -154,8 +155,8 @@ eco-check-faults:
 	  if [ $$status -ne 0 ] && grep -q "^resized " $(BUILD)/eco/$(ECO_NAME)_fault_resize/base_layers.rpt; then \
 	    echo "FAULT resize: base-layer check failed as it must"; \
 	  else echo "FAULT resize: base-layer check did not fail"; exit 1; fi
-	$(MAKE) --no-print-directory eco-layout ECO_FAULT=function
-	@$(MAKE) --no-print-directory eco-equivalence ECO_FAULT=function > $(BUILD)/eco/$(ECO_NAME)_fault_function/check.log 2>&1; \
+	@mkdir -p $(BUILD)/eco/$(ECO_NAME)_fault_function; \
+	  $(MAKE) --no-print-directory eco-equivalence ECO_FAULT=function > $(BUILD)/eco/$(ECO_NAME)_fault_function/check.log 2>&1; \
 	  tail -3 $(BUILD)/eco/$(ECO_NAME)_fault_function/check.log; \
 	  if grep -q "^EQCHECK exit 1:" $(BUILD)/eco/$(ECO_NAME)_fault_function/check.log; then \
 	    echo "FAULT function: equivalence check failed as it must"; \
