@@ -15,7 +15,8 @@ every finding with its failing case, its severity, the fix taken (or the
 reason for none) and the testbench run, assertion or flow run that covers it.
 Testbench runs are named by their plusargs (section Verification of the
 specification). Rows 18 to 24 are the cases of the SRAM clock gates
-(section Power of the specification).
+(section Power of the specification), and rows 25 to 32 the cases of the
+spare cells and the ECO stage (section Engineering changes).
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,69 @@ specification). Rows 18 to 24 are the cases of the SRAM clock gates
      - ``make power-breakdown`` gives the views and the fixed part apart,
        by SRAM with its enable duty.
      - run signoff-10 (section Power of the specification)
+   * - 25
+     - A stage after global placement (legalization, repair, threshold
+       swaps, fill) moves, resizes or removes a spare, so the spares of the
+       released layout differ from the plan and an ECO finds a cell gone.
+     - serious
+     - The spares are placed fixed before the placer; the gates and the tie
+       nets are do-not-touch, the leakage stage keeps every register, and
+       the stitch skips them.
+     - ``make spares`` on each final layout against the global placement
+       (runs spares-01 and signoff-12)
+   * - 26
+     - A spare input left floating would draw crowbar current and read as
+       an unknown in simulation.
+     - serious
+     - Every spare input is on one of its cluster's two tie nets.
+     - ``make spares``; the command's structure and gatesim checks (run
+       spares-01)
+   * - 27
+     - One tie cell for a whole cluster drives 29 pins over the cluster's
+       6 um, past what a single tie cell should carry.
+     - minor
+     - Two tie cells a cluster, 14 and 15 loads; the check allows 16.
+     - ``make spares``, which failed on the first layout with 17 loads on
+       one tie net (run spares-01)
+   * - 28
+     - A spare flip-flop on the clock tree would switch its clock pin every
+       cycle for nothing, and a tied one shows as an unclocked register.
+     - minor
+     - The spare's clock is tied; the design check accepts an unclocked
+       clock pin only on a spare flip-flop, and an ECO that takes it
+       connects it to a leaf net beside it.
+     - the design check of every placed stage in both modes; the ECO
+       rehearsal's timing (run eco-01)
+   * - 29
+     - An ECO that resizes, moves or swaps a cell changes a base layer, so
+       the fix would need new masks below the metal.
+     - serious
+     - The ECO stage only connects and disconnects pins and routes again.
+       Its base-layer check compares every layer below the first routing
+       metal and every cell's master, place and orientation with the start.
+     - the base-layer check, seen to fail on an ECO that resizes a cell
+       (run eco-01)
+   * - 30
+     - An ECO description that wires the spares wrongly gives a layout that
+       routes and times but does not do what the changed RTL does.
+     - serious
+     - The ECO netlist is proved equal to the patched RTL.
+     - the ECO's equivalence run, seen to fail on a description that
+       implements another function (run eco-01)
+   * - 31
+     - An ECO path of the original logic through a spare up to a pitch
+       away misses setup at SS, or a shorter one misses hold at FF.
+     - serious
+     - The ECO layout is timed by the sign-off command at SS and FF in both
+       modes and routed with no violation before it is accepted.
+     - the command's timing, layout and decks groups on the ECO layout
+       (run eco-01)
+   * - 32
+     - A spare threshold chosen too slow cannot be changed after the base
+       layers.
+     - minor
+     - LVT gates and buffer, RVT flip-flop of the block's own kind.
+     - the ECO rehearsal's slack at SS (run eco-01)
 
 2 Checked and found sound
 =========================

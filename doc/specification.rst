@@ -435,4 +435,6 @@ inside the flat session) had excluded the rest.
 
 .. include:: spec/power.rst
 
+.. include:: spec/engineering_changes.rst
+
 .. include:: spec/verification.rst

@@ -117,9 +117,9 @@ Base layers                 PASS    16 base layers equal; 520,043 cells, none ad
                                     resized or moved
 Equivalence (patched RTL)   PASS    exit 0, equivalent, 124 s (scan_en held at 0, scan
                                     outputs left out)
-Base layers, resize fault   FAIL    ``spare_079_nor_0`` NOR2x1 to NOR2xp33; 13 base layers
+Resize fault, base layers   FAIL    ``spare_079_nor_0`` NOR2x1 to NOR2xp33; 13 base layers
                                     changed (as it must)
-Equivalence, function fault FAIL    exit 1, not equivalent at ``ring_so`` (as it must)
+Function fault, proof       FAIL    exit 1, not equivalent at ``ring_so`` (as it must)
 ==========================  ======  ==========================================================
 
 The sign-off command's frozen check alone (``--only frozen``, out

@@ -2,9 +2,9 @@
 .. spares-01.rst  Spare clusters: first layouts of both grades
 .. ============================================================================
 
-==================================================
+=======================================================
 spares-01: spare clusters, first layouts of both grades
-==================================================
+=======================================================
 
 1 Runs
 ======

@@ -1,0 +1,127 @@
+.. ============================================================================
+.. engineering_changes.rst  Spare cells and the metal-only ECO stage
+.. ============================================================================
+
+Engineering changes
+===================
+
+A logic fix found after the base layers are made must go in by metal and
+vias alone. Both grades' layouts therefore hold clusters of spare cells on a
+grid over the standard-cell rows, and the flow has an ECO stage that puts a
+netlist change onto a routed database by connecting spare cells. The spares
+drive nothing until an ECO takes them, so the function, ports, outline, pin
+order and macro placement of the block are the same with and without them.
+
+Spare clusters
+--------------
+
+A cluster carries the kinds of change that a late fix needs: an inverted or
+added term in a decode, a changed multiplexer select, an added or changed
+register bit, and a net driven across a cluster pitch. Each cluster holds the
+cells of the table below, 14 cells 6.156 um wide in one row.
+
+==========  ====================  =====  ==========================================
+Role        Cell                  Count  Change it carries
+==========  ====================  =====  ==========================================
+ff          SDFHx1_ASAP7_75t_R    1      an added or changed register bit
+inv         INVx2_ASAP7_75t_L     2      an inverted term; the flip-flop's QN to Q
+nand, nor   NAND2x1, NOR2x1 (L)   2 + 2  an added term in a decode
+ao22        AO22x1_ASAP7_75t_L    1      a 2:1 multiplexer, with an inverter on its select
+aoi22       AOI22x1_ASAP7_75t_L   1      an and-or term, or an inverting multiplexer
+oai22       OAI22x1_ASAP7_75t_L   1      an or-and term
+xor         XOR2x1_ASAP7_75t_L    1      a changed polarity under control, a parity bit
+buf         BUFx6f_ASAP7_75t_L    1      a net driven across a cluster pitch
+tie         TIELOx1_ASAP7_75t_R   2      the low level on every spare input
+==========  ====================  =====  ==========================================
+
+A spare's threshold cannot change after the base layers, so it is chosen
+here. The gates and the buffer are LVT: an ECO adds a gate and up to one
+cluster pitch of wire to a path that closed without them, and LVT takes
+20 to 25% off an RVT gate's delay at SS (NAND2x1, AO22x1 and BUFx6f at the
+middle of their Liberty tables). Their leakage is small beside
+the block's, since they hold static inputs. The flip-flop is the block's own
+kind (SDFHx1, RVT, which is 88% of its registers), so an added bit has the
+clock-to-output, setup and hold of the registers it joins, and it has a scan
+twin's pins. The tie cells' threshold does not matter.
+
+Every input of a cluster is tied low by one of its two tie cells, which
+drive 14 and 15 pins. Every output is unconnected. The spare flip-flop's
+clock pin is tied as well, so it loads no leaf of the clock tree and costs
+no clock power. An ECO that takes it connects its clock pin to the leaf net
+of a register beside it, and the ECO's own timing run then covers the added
+sink.
+
+Grid and reach
+--------------
+
+The grid has 12 columns and 9 lines over the core, a pitch of 18.09 by 16.08
+um. A grid point inside a macro or its 2 um halo takes no cluster, and every
+other point takes one on the free row span nearest to it, clear of the taps.
+That gives 84 clusters. The pitch follows from the reach: every register of
+the block must have a spare flip-flop and a spare gate within 25 um,
+measured between cell centres along x and y. Half a pitch along each axis gives 17 um in open
+rows; the rows beside the macros, where grid points fall inside them, set
+the largest reach.
+
+The spares are placed by the global placement stage before the placer runs,
+fixed like the taps, so that the placer spreads the logic round them. Later
+stages keep them where they are:
+
+- Repair: the gates and the tie nets are marked do-not-touch. The
+  flip-flop is left free, since a do-not-touch register stops the tree
+  builder, but it lies on no timing path.
+- Threshold swaps: the leakage stage keeps every register and every
+  do-not-touch cell.
+- Clock tree: the builder follows only the clock nets, and no spare is on
+  one.
+- Scan: the stitch and the restitch behind the tree skip the spares, so no
+  chain runs through them.
+- Fill: the filler cells go round the placed spares.
+
+``make spares`` checks a layout against the stage that placed them: every
+spare in place with its master and orientation, none added or removed, every
+input on its own cluster's tie net, every output free, at most 16 loads on a
+tie net, and the reach from every register. It runs in CI on the global
+placement and among the project's scripts on the final layout.
+
+ECO stage
+---------
+
+An ECO is described in a folder under ``eco/``: the nets it creates, the
+sinks it moves off their nets, the spares it takes and their connections,
+and the RTL change it implements as a patch (the folder's README gives the
+format). The block's RTL and flow scripts are never edited for it, so
+``make final`` still rebuilds the released database. ``make eco
+ECO=eco/NAME`` applies the description to the grade's final database,
+routes the touched nets again in an incremental global route and a
+detailed route, and writes the changed database, DEF, GDS, netlist and
+hand-off views beside the grade's build. It connects and disconnects pins
+only, and refuses a spare that an earlier change already took. It adds,
+moves, resizes or swaps no cell.
+
+A change is accepted when the checks of the table below pass. Each own
+check was seen to fail on a change made wrong on purpose (``make
+eco-check-faults``): one that resizes a spare and one that implements the
+unchanged function.
+
+==========================  ========================================================
+Check                       Pass condition
+==========================  ========================================================
+Base layers                 every layer below M1 of the kit's layer map equal to the
+                            start's by XOR, and every cell's master, place and
+                            orientation equal; the changed metal and via layers listed
+Equivalence                 the ECO netlist proved equal to the patched RTL, with
+                            scan held off as in the block's own proofs
+Sign-off command            its timing, layout and decks groups, and the frozen check
+                            against the start database (placement, ports, pin order,
+                            pins, outline and the grid layers above M7), under the
+                            block's limits
+Flow timing                 setup and hold at SS and FF in both modes, with the
+                            paths through every new net and into every spare
+                            flip-flop, for the record
+==========================  ========================================================
+
+The rehearsal (run eco-01) takes a change that is not released: the ring
+acts on ``ring_update`` at its first edge only. It adds one register bit
+and a term in the update decode, on a spare flip-flop, a NOR2 and an
+inverter of one cluster 8 to 34 um from the logic they join.
