@@ -143,6 +143,48 @@ registers and chain 15 the ``ring_clk`` registers. In shift mode ``scan_en``
 is 1 and both clocks run at 100 MHz. Every clock gate passes the clock while
 ``scan_en`` is 1. The ``scan_out`` pins are 0 while ``scan_en`` is 0.
 
+Engineering changes
+===================
+
+A change to the function of the released block is made in metal alone.
+Both grades' layouts hold 84 clusters of spare cells, ``spare_000`` to
+``spare_083``, on a grid of 12 columns by 9 lines (a pitch of 18.09 by
+16.08 um) over the rows; grid points inside a macro take none. Every
+register of the block has a spare flip-flop and a spare gate within 25 um.
+Each cluster holds the cells below, with every input tied low and every
+output free.
+
+==========================  =====  ==================
+Cell                        Count  Instance suffix
+==========================  =====  ==================
+SDFHx1_ASAP7_75t_R          1      ``_ff``
+INVx2_ASAP7_75t_L           2      ``_inv_0``, ``_1``
+NAND2x1_ASAP7_75t_L         2      ``_nand_0``, ``_1``
+NOR2x1_ASAP7_75t_L          2      ``_nor_0``, ``_1``
+AO22x1_ASAP7_75t_L          1      ``_ao22``
+AOI22x1_ASAP7_75t_L         1      ``_aoi22``
+OAI22x1_ASAP7_75t_L         1      ``_oai22``
+XOR2x1_ASAP7_75t_L          1      ``_xor``
+BUFx6f_ASAP7_75t_L          1      ``_buf``
+TIELOx1_ASAP7_75t_R         2      ``_tie_0``, ``_1``
+==========================  =====  ==================
+
+``make spares`` lists them with their reach from the registers. A change
+is described in ``eco/NAME/eco.toml`` (the nets it creates, the sinks it
+moves off their nets, the spares it takes and their connections), with the
+RTL change beside it as ``eco/NAME/rtl.patch``; ``eco/README.rst`` gives the
+format. ``make eco ECO=eco/NAME`` (with ``GRADE=1200`` for the grade)
+applies it to the grade's final database, routes the touched nets again,
+and writes the database, DEF, GDS, netlist and hand-off views into
+``build/flow/eco/NAME`` (``build/1200/flow/eco/NAME``). No cell is added,
+moved, resized or swapped, so only metal and via masks change, and the
+abstract stays ``views/tamega_alf.lef``. A change is accepted when ``make
+eco-base-layers``, ``make eco-equivalence`` and ``make eco-signoff`` pass;
+``make eco-timing`` gives the change's own paths for the record. The
+rehearsal ``eco/ring_update_edge`` (run eco-01) takes a change through
+every step. A spare flip-flop that a change takes is clocked from the leaf
+of a register beside it and stays off the scan chains.
+
 Speed grade 1.2 GHz
 ===================
 
