@@ -62,9 +62,16 @@ export CELL_PAD         ?= 0
 export SETUP_MARGIN     ?= 0
 export REGISTER_VT_SLACK ?=
 
-# Clock tree: skew bound and slew aim at the slow corner, in ps
-export CTS_MAX_SKEW     ?= 30
-export CTS_MAX_SLEW     ?= 45
+# Clock tree at the slow corner: leaf size in clock pins and span in um,
+# skew bound and slew aim in ps. The tree builder's bound holds a reserve of
+# about 45 ps for legalizing and routing on top of the tree's own skew, so
+# a bound of 30 ps can never be met, and the builder then spends buffers on
+# its own balancing (run tree-01). 0 asks for a balanced tree with no skew
+# on purpose.
+export CTS_CLUSTER_SIZE     ?= 32
+export CTS_CLUSTER_DIAMETER ?= 50
+export CTS_MAX_SKEW         ?= 0
+export CTS_MAX_SLEW         ?= 45
 
 # Repair behind the tree, in ps. The hold margin covers the loss of hold
 # slack from the global-route estimate to the extracted layout and on to
