@@ -72,6 +72,9 @@ export CTS_CLUSTER_SIZE     ?= 32
 export CTS_CLUSTER_DIAMETER ?= 50
 export CTS_MAX_SKEW         ?= 0
 export CTS_MAX_SLEW         ?= 45
+# Window of each SRAM's clock around its own registers' mean, in ps, on
+# estimated wires; the routed layout must keep it within 10 ps.
+export CTS_MACRO_WINDOW     ?= 7
 
 # Repair behind the tree, in ps. The hold margin covers the loss of hold
 # slack from the global-route estimate to the extracted layout and on to
