@@ -1,0 +1,109 @@
+.. ============================================================================
+.. clock_tree.rst  Clock tree plan of both grades
+.. ============================================================================
+
+Clock tree
+==========
+
+1 Structure
+-----------
+
+``clk`` reaches 14,127 flip-flops and seven SRAMs from one port on the
+west edge. Of the 91 clock gates of the RTL, 86 are on ``clk`` with 13,182
+flip-flops behind them, and 945 flip-flops are ungated. Each SRAM wrapper
+adds one gate with the SRAM alone behind it. ``ring_clk`` reaches 248
+flip-flops, 232 of them through the other five gates. The gates stand in
+the tree like buffers. Each tree is built once, at the SS corner, from LVT
+buffers (BUFx4, BUFx8 and BUFx12, with a BUFx12 at the root), on clock
+wires estimated on M5.
+
+The settings of the tree builder are given below (``flow/flow.mk``, clock
+tree settings).
+
+=============================  ===========  ========================================
+Setting                        Value        Basis
+=============================  ===========  ========================================
+Leaf size (CTS_CLUSTER_SIZE)   32 pins      a BUFx8 meets the slew aim with about
+                                            35 clock pins of 0.46 fF and a leaf
+                                            wire of 20 um span at SS
+Leaf span                      50 um        sparse gated groups (a lane's 179
+(CTS_CLUSTER_DIAMETER)                      registers spread over 100 x 40 um)
+                                            keep leaves of about 20 pins
+Slew aim (CTS_MAX_SLEW)        45 ps at SS  as before; the routed clock path
+                                            slew stays under the 60 ps limit
+Skew bound (CTS_MAX_SKEW)      0            a balanced tree with no skew on
+                                            purpose; the builder's own bound
+                                            holds a reserve of about 45 ps, so
+                                            30 ps could not be met
+SRAM window (CTS_MACRO_WINDOW) 7 ps         10 ps at the routed layout, less the
+                                            3 ps that routing moved an SRAM
+=============================  ===========  ========================================
+
+The builder chooses the number of levels. A flip-flop stands behind 8 to
+10 cells of the tree at 1.125 GHz and 7 to 9 at 1.2 GHz, its gate and leaf
+buffer included. Most RTL gates stand behind five or six buffers of the
+trunk and drive one or two levels of buffers, the leaf buffers included.
+
+2 Aims
+------
+
+The aims of the tree at SS on the routed layout are given below.
+
+======================================  ==========================================
+Figure                                  Aim
+======================================  ==========================================
+Mean insertion delay of ``clk``         at most 319 ps (release 1.1), since the
+                                        5% derates take about a tenth of it
+                                        from every path that shares little of
+                                        the tree
+Skew at the flip-flops                  30 ps, the specification's bound
+SRAM clock against its own registers    within 10 ps of the mean of the
+                                        registers that drive its inputs or
+                                        take its outputs
+Slew on clock paths                     60 ps at every corner and mode
+======================================  ==========================================
+
+The SRAMs need 50 ps of setup and hold on every input, and their reads
+feed the tightest paths of the ESAO unit and the solver. An SRAM clocked
+after its registers gives the address and data that time and takes it from
+the reads and from hold, which hold repair then buys back with buffers.
+
+3 SRAM clocks
+-------------
+
+Each SRAM gate keeps the cell and the place that synthesis and placement
+gave it (ICGx1 in RVT, beside the SRAM's clock pin). The builder puts a BUFx12 between the gate and the SRAM's clock pin
+(25 fF) and balances the branch against the rest of the tree. It balances
+against the whole tree, not against the SRAM's own registers, so the stage
+then measures each SRAM against those registers on estimated wires and
+trims the gate and its buffer by threshold flavour (RVT, LVT, SLVT), one
+step at a time, until the SRAM is within the window. The trim moves no
+cell, and leakage recovery keeps the flavour of every clock cell.
+
+4 Result
+--------
+
+The figures of the routed layouts of both grades in the flow's reports are
+given below (run tree-01, on the netlists of release 1.2). Clock buffers
+include the SRAM buffers and ``ring_clk``'s tree.
+
+======================================  ===================  ===================
+Figure                                  1.125 GHz            1.2 GHz
+======================================  ===================  ===================
+Clock buffers                           920                  917
+``clk`` insertion at SS, min/mean/max   300 / 316 / 326 ps   293 / 310 / 325 ps
+``clk`` skew at SS, flip-flops          25.5 ps              31.4 ps
+SRAMs against the flip-flops' mean      -4.4 to +2.6 ps      -1.5 to +4.8 ps
+SRAMs against their own registers       -5.8 to +4.4 ps      -2.9 to +7.5 ps
+Hold buffers                            3,171                3,345
+Setup at SS                             +15.6 ps             +8.8 ps
+Hold at FF / SS                         +4.1 / +24.5 ps      +8.0 / +25.6 ps
+Standard cells' power at TT             16.16 mW             not measured
+======================================  ===================  ===================
+
+The skew of the 1.2 GHz grade is 1.4 ps over the aim; the previous tree of
+the grade had 36.2 ps. On the final 1.125 GHz layout the project's clock
+skew script gives 28.6 ps over every sink at SS, and the clock slew script
+passes at every corner and mode with 46.8 ps at most. The standard cells'
+power is the sign-off command's on that layout and workload, against 16.49
+mW for the tree of release 1.2 and 16.17 mW for release 1.1.
