@@ -41,14 +41,15 @@ With no room left, the builder's balancing decided the grouping of the
 leaves, and it came out differently on each placement. On release 1.1's
 placement it built 797 buffers for ``clk``, with 638 leaves of 22.3 clock
 pins on average. On release 1.2's it built 990, with 800 leaves of 17.8
-pins, and the tree's own skew was no lower for it (20.3 ps against 19.9 ps
-for the smaller tree). The leaves behind every clock gate were split
+pins, and the tree's own skew was no lower for it (20.3 ps, against 19.9
+ps for the tree of 795 buffers that a bound of 0 gives on that placement). The leaves behind every clock gate were split
 further, about two more per gate, and the 945 ungated registers took 70
-leaves instead of 42. The SRAM gates had no part in it: their registers
-and the seven gates were off the tree while it was built. ``ring_clk``,
-which no change touched, grew the same way, from 36 to 68 buffers.
+leaves instead of 42. The SRAM gates had no part in it, since the seven
+gates and their SRAMs were off the tree while it was built. ``ring_clk``,
+whose registers no change touched, grew the same way, from 36 to 68
+buffers.
 
-The trials below, all on release 1.2's placement before the tree, show
+The trials below, on both releases' placements before the tree, show
 that the count followed the bound and not the design. Insertion is on
 estimated wires, and the clock power is the timer's clock group at SS with
 default activity, so only its differences count.
@@ -64,12 +65,12 @@ Bound 30 ps, release 1.1's placement    797      638     337          7.73 mW
 Bound 60 ps, release 1.1's placement    797      638     337          7.73 mW
 ======================================  =======  ======  ===========  ========
 
-Other trials with the bound of 30 ps moved the count both ways with no
-rule (816 to 1,306 buffers): without timing, with BUFx8 or BUFx12 leaf
-drivers, and with the SRAM gates on the tree and leaves held to 24 pins
-within 20 um. More leaves always
-cost clock power. BUFx12 leaves took 909 buffers but 1.4 mW more clock
-power at SS than release 1.2's tree.
+Other trials on release 1.2's placement with the bound of 30 ps moved the
+count both ways with no rule (816 to 1,306 buffers): without timing, with
+BUFx8 or BUFx12 leaf drivers, and with the SRAM gates on the tree and
+leaves held to 24 pins within 20 um. More leaves always cost clock power.
+BUFx12 leaves took 909 buffers but 1.4 mW more clock power at SS than
+release 1.2's tree.
 
 3 Fix
 =====
@@ -122,6 +123,14 @@ Hold at FF / SS                  +8.3 / +24.2    +4.1 / +24.5    +7.4 / +25.6   
 Routing violations               0               0               0               0
 ===============================  ==============  ==============  ==============  ==============
 
+The worst hold at FF of the 1.125 GHz layout, +4.1 ps, is a scan input
+(``scan_in[2]`` through its port buffer and one hold buffer to the first
+flip-flop of its chain in ``u_lane[17]``, clocked 22 ps after the port's
+reference), under the 8 ps that repair aimed at on estimated wires. The
+path classes were not rerun on the kept layout; on the layout of the same
+tree without the trim every register to register class kept at least +7.6
+ps at FF, and the SRAM inputs +17.2 ps against +10.7 ps in release 1.2.
+
 Release 1.2's layouts were not timed against each SRAM's own registers
 after routing. On the rebuilt 1.125 GHz layout at stage 4_3 those
 registers' means lay within 2 ps of the flip-flops' mean, so the SRAMs
@@ -155,7 +164,7 @@ gates included, so the target of the power section holds at 1.125 GHz.
 6 Setup from run to run
 =======================
 
-The tree fix took 40 ps of insertion and 1,000 cells off the 1.125 GHz
+The tree fix took 30 ps of insertion and 1,000 cells off the 1.125 GHz
 layout, but the worst setup slack after routing moved from run to run
 with the smallest change to the tree. Three layouts of each grade differed
 only in which SRAM gates the trim swapped (window 4 ps, none, 7 ps):
@@ -176,6 +185,10 @@ grades close in every run. The window was not chosen by these figures.
 7 Not checked
 =============
 
-POWER_1200 No sign-off timing was run, and no sign-off power at 1.2 GHz. The flow
-was timed in the functional mode only, and the spare-cell clusters that
+The 1.2 GHz layout was taken to its final views as well: the clock slew
+script passes at every corner and mode (worst 45.5 ps at SS), and the
+clock skew script gives 33.4 ps over all sinks at SS; its other corners
+and modes were still running when this record was written. No sign-off
+timing was run, and no sign-off power at 1.2 GHz. The flow was timed in
+the functional mode only, and the spare-cell clusters that
 another change adds were not in these layouts.
