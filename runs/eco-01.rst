@@ -102,8 +102,22 @@ The worst paths of the change itself, in functional mode, are these:
   ECO_PATH eco_update mode func corner slow setup_slack_ps 4495.7 from u_ring.port_update$_DFF_P_/QN to u_ring.u_shadow_gate.u_icg/ENA
   ECO_PATH eco_update_held mode func corner fast hold_slack_ps 65.3 from spare_079_ff/QN to u_ring.chain_status[1]$_DFF_P_/D
 
-The sign-off command's timing, layout and decks groups
-(``make eco-signoff``, about 30 GB) were not run for this record.
+The sign-off command's timing, layout and decks groups and its frozen
+check then ran on the change (``make eco-signoff`` with the same start,
+6 jobs, about 31 minutes), with a PARTIAL verdict since the function and
+logic groups were left out::
+
+  PASS  frozen       10 of 10 items passed, 397 s
+  PASS  slack        36 of 36 items passed, 674 s
+  PASS  routing      6 of 6 items passed, 1332 s
+  PASS  drc          3 of 3 items passed, 1842 s
+  SIGNOFF PARTIAL tamega_alf_eco (not signed off): 17 passed; not applicable: antenna; not run: lock, design, ...
+
+Every check it ran passed: setup +25.2 ps at SS and hold +6.1 ps at FF in
+functional mode, +6,609 ps of setup in shift mode, no router or DRC
+violation, LVS, the grid, 1.38% of IR drop and 37.24 mW at TT on the
+workload (the command's timer reads the start's own worst paths, which the
+change does not touch).
 
 5 Checks
 ========
@@ -159,7 +173,7 @@ run on one.
 7 Not run
 =========
 
-The sign-off command's timing, layout and decks groups were not run on the
-change, so ``make eco-signoff`` is untested. The simulator's scan shift and four-state runs, and the testbench,
+The sign-off command's function and logic groups were not run on the
+change (its function is proved by the equivalence run instead). The simulator's scan shift and four-state runs, and the testbench,
 were not run on the patched RTL or the ECO netlist; the new register is not
 scanned. The change was not taken to ``make signoff``.
