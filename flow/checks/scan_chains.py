@@ -207,9 +207,15 @@ def main():
         print(f"chain {chain:>2} length {len(entries):>5} parity {parity} netlist length {len(flops):>5}")
 
     # Full scan and balance
-    flops_total = sum(1 for master in masters.values() if SCAN_FLOP.match(master))
-    in_chains = sum(len(traced[chain][0]) for chain in traced)
-    print(f"scan flops {flops_total} in chains {in_chains}")
+    # Spare flip-flops stay off the chains until an ECO takes them.
+    spares = {instance for instance, master in masters.items()
+              if SCAN_FLOP.match(master) and instance.startswith("spare_")}
+    chained = {flop for chain in traced for flop in traced[chain][0]}
+    for flop in sorted(spares & chained)[:5]:
+        failures.append(f"spare flip-flop {flop} is on a chain")
+    flops_total = sum(1 for master in masters.values() if SCAN_FLOP.match(master)) - len(spares)
+    in_chains = len(chained - spares)
+    print(f"scan flops {flops_total} in chains {in_chains} spare flip-flops {len(spares)}")
     if in_chains != flops_total:
         failures.append(f"{flops_total - in_chains} scan flops are in no chain")
     core_lengths = [len(traced[chain][0]) for chain in range(CHAINS) if chain != RING_CHAIN]
