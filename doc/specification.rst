@@ -252,44 +252,7 @@ load or fanout fault, is taken back. The sign-off command's frozen check,
 in a configuration of its own with the same limits, shows that the stage
 changed cell masters alone.
 
-Clock tree
-==========
-
-Each clock has one tree of LVT buffers (BUFx4 to BUFx12), built at the SS
-corner with a skew bound of 30 ps and a slew aim of 45 ps. The clock gates
-sit in the tree like buffers, and their branches are balanced with the rest.
-Each SRAM is clocked through a gate of its own (section Power). The SRAM
-gates are kept off the tree while it is built, because the tree builder
-would give the SRAMs a tree of their own, clocked far from their
-registers. Each gate then becomes a sibling of the ungated leaf buffer
-nearest to its SRAM and stands against the SRAM's pin edge, so that the
-SRAM is clocked near the registers of that branch and the gate drives only
-a short wire.
-
-The slew on clock paths is limited to 60 ps at every corner and mode
-(``set_max_transition -clock_path``). The sign-off command holds the clock
-pins of an ASAP7 design to 60 ps at TT. The buffers' own transitions are
-1.32 to 1.53 times longer at SS than at TT, but the wire's share of a slew
-is the same at every corner, because the platform has one set of RC rules,
-so no SS figure above 60 ps bounds the TT slew of a wire-dominated net. The
-limit is therefore the TT figure itself, applied at every corner, and the
-tree is built to meet it at SS. The project's clock slew script reads the
-slew at every pin of both trees (buffers, clock gates, SRAM and flip-flop
-clock pins) at each corner and mode of the final layout.
-
-The clock figures of the final layout at SS are given below (run
-signoff-10). Insertion delay and skew are the sign-off command's figures,
-and the slew is the clock slew script's.
-
-==============================  ==============================================
-Figure                          Value
-==============================  ==============================================
-clk insertion delay, mean       346 ps
-clk skew at the flip-flops      25.6 ps
-ring_clk insertion delay, mean  296 ps
-Worst clock path slew           51.6 ps
-SRAM clocks after the mean      22 to 42 ps (flow's clock report, power-01)
-==============================  ==============================================
+.. include:: spec/clock_tree.rst
 
 Floorplan
 =========

@@ -5,8 +5,8 @@
 Clock tree
 ==========
 
-1 Structure
------------
+Structure
+---------
 
 ``clk`` reaches 14,127 flip-flops and seven SRAMs from one port on the
 west edge. Of the 91 clock gates of the RTL, 86 are on ``clk`` with 13,182
@@ -35,8 +35,8 @@ Skew bound (CTS_MAX_SKEW)      0            a balanced tree with no skew on
                                             purpose; the builder's own bound
                                             holds a reserve of about 45 ps, so
                                             30 ps could not be met
-SRAM window (CTS_MACRO_WINDOW) 7 ps         10 ps at the routed layout, less the
-                                            3 ps that routing moved an SRAM
+SRAM window                    7 ps         10 ps at the routed layout, less the
+(CTS_MACRO_WINDOW)                          3 ps that routing moved an SRAM
 =============================  ===========  ========================================
 
 The builder chooses the number of levels. A flip-flop stands behind 8 to
@@ -44,8 +44,8 @@ The builder chooses the number of levels. A flip-flop stands behind 8 to
 buffer included. Most RTL gates stand behind five or six buffers of the
 trunk and drive one or two levels of buffers, the leaf buffers included.
 
-2 Aims
-------
+Aims
+----
 
 The aims of the tree at SS on the routed layout are given below.
 
@@ -68,8 +68,8 @@ feed the tightest paths of the ESAO unit and the solver. An SRAM clocked
 after its registers gives the address and data that time and takes it from
 the reads and from hold, which hold repair then buys back with buffers.
 
-3 SRAM clocks
--------------
+SRAM clocks
+-----------
 
 Each SRAM gate keeps the cell and the place that synthesis and placement
 gave it (ICGx1 in RVT, beside the SRAM's clock pin). The builder puts a BUFx12 between the gate and the SRAM's clock pin
@@ -80,8 +80,22 @@ trims the gate and its buffer by threshold flavour (RVT, LVT, SLVT), one
 step at a time, until the SRAM is within the window. The trim moves no
 cell, and leakage recovery keeps the flavour of every clock cell.
 
-4 Result
---------
+Clock path slew
+---------------
+
+The slew on clock paths is limited to 60 ps at every corner and mode
+(``set_max_transition -clock_path``). The sign-off command holds the clock
+pins of an ASAP7 design to 60 ps at TT. The buffers' own transitions are
+1.32 to 1.53 times longer at SS than at TT, but the wire's share of a slew
+is the same at every corner, because the platform has one set of RC rules,
+so no SS figure above 60 ps bounds the TT slew of a wire-dominated net. The
+limit is therefore the TT figure itself, applied at every corner, and the
+tree is built to meet it at SS. The project's clock slew script reads the
+slew at every pin of both trees (buffers, clock gates, SRAM and flip-flop
+clock pins) at each corner and mode of the final layout.
+
+Result
+------
 
 The figures of the routed layouts of both grades in the flow's reports are
 given below (run tree-01, on the netlists of release 1.2). Clock buffers
