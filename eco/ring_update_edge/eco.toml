@@ -7,7 +7,8 @@
 # ~update_held). The port register has only QN, so the spare flip-flop
 # samples ~port_update and its QN is update_held. One NOR gives update and a
 # spare inverter gives ~update to every sink that reads ~port_update now.
-# The scan input of the next register in the chain stays on the old net.
+# The scan input of the next register in the chain stays on the old net;
+# in the released layout the chain runs on to port_si.
 
 nets = ["eco_update_held", "eco_update", "eco_update_n"]
 
@@ -17,7 +18,7 @@ nets = ["eco_update_held", "eco_update", "eco_update_n"]
 
 [[cut]]
 loads_of = "u_ring.port_update$_DFF_P_/QN"
-except   = ["u_ring.port_shift$_DFF_P_/SI"]
+except   = ["u_ring.port_si$_DFF_P_/SI"]
 to       = "eco_update_n"
 
 # ----------------------------------------------------------------------------

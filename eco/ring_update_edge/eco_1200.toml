@@ -9,7 +9,7 @@
 # spare inverter gives ~update to every sink that reads ~port_update now.
 # The scan input of the next register in the chain stays on the old net.
 # The grade's layout has its own placement, so its port register sits near
-# another cluster and its chain runs on to port_si.
+# another cluster and its chain runs on to chain_status[31].
 
 nets = ["eco_update_held", "eco_update", "eco_update_n"]
 
@@ -19,7 +19,7 @@ nets = ["eco_update_held", "eco_update", "eco_update_n"]
 
 [[cut]]
 loads_of = "u_ring.port_update$_DFF_P_/QN"
-except   = ["u_ring.port_si$_DFF_P_/SI"]
+except   = ["u_ring.chain_status[31]$_DFF_P_/SI"]
 to       = "eco_update_n"
 
 # ----------------------------------------------------------------------------
