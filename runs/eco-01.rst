@@ -177,3 +177,33 @@ The sign-off command's function and logic groups were not run on the
 change (its function is proved by the equivalence run instead). The simulator's scan shift and four-state runs, and the testbench,
 were not run on the patched RTL or the ECO netlist; the new register is not
 scanned. The change was not taken to ``make signoff``.
+
+8 Release 1.3 layouts
+=====================
+
+The same change was then taken through the stage on both grades' final
+layouts of release 1.3 (the layouts of signoff-12, built with 8 threads).
+The restitch along the planned tree leads the scan chain from the port
+register on to ``port_si`` in the 1.125 GHz block and to
+``chain_status[31]`` in the grade, so each description keeps that link on
+the old net (commit after ``ef48f33``); the stage refused the first
+attempt, whose kept pin was not among the cut's sinks. Both used cluster
+079.
+
+===============================  ======================  ======================
+Figure                           1.125 GHz               1.2 GHz
+===============================  ======================  ======================
+Spare flip-flop to the port      11.7 um                 17.3 um
+register
+NOR2 to the port register        9.8 um                  15.4 um
+Inverter to its nearest sink     22.2 um                 34.8 um
+Nets rerouted, router markers    6, 0                    6, 0
+Base layers                      PASS, none changed      PASS, none changed
+Metal and via layers changed     M2 to M6, V1 to V5      M2 to M7, V1 to V6
+Equivalence to the patched RTL   exit 0                  exit 0
+Worst setup SS, start and ECO    +15.2 / +15.2 ps        +18.8 / +18.8 ps
+Worst hold FF, start and ECO     +8.5 / +8.5 ps          +8.0 / +8.0 ps
+New flip-flop's D, hold at FF    +39.6 ps                +46.5 ps
+===============================  ======================  ======================
+
+The sign-off command's groups were not run again on these two changes.
