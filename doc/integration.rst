@@ -66,20 +66,20 @@ during ``rst_n`` for at least the minimum reset length.
 The port budgets count from the mean clock arrival at the block's
 registers. The SoC therefore budgets its paths to the sample bus and the
 result stream from the block's clock pin plus that arrival, which the table
-gives for the final layout (sign-off command, run signoff-10). The timing
+gives for the final layout (sign-off command, run signoff-12). The timing
 models and the constraint views carry the same figures.
 
 ================  =========  =========  =========
 Clock             SS         TT         FF
 ================  =========  =========  =========
-``clk``           346 ps     252 ps     198 ps
-``ring_clk``      296 ps     220 ps     176 ps
+``clk``           330 ps     244 ps     194 ps
+``ring_clk``      247 ps     181 ps     143 ps
 ================  =========  =========  =========
 
-The tree's skew at the flip-flops is 26 ps at SS, and its slew is under
+The tree's skew at the flip-flops is 27.5 ps at SS, and its slew is under
 60 ps at every pin at every corner. The SRAMs are clocked through their own
-gates and are 22 to 42 ps later than the mean of the flip-flops at SS,
-which matters only inside the block.
+gates within 10 ps of their registers at SS, which matters only inside the
+block.
 
 Resets
 ======
@@ -115,16 +115,16 @@ The supply pins are the VDD and VSS straps on M9, 1.6 um wide. The static
 drop figure assumes that each rail is fed at 12 points, on its M9 strap
 nearest each point of a 50 um grid (25, 75, 125 and 175 um east by 25, 75
 and 125 um north), until the SoC's bump map is known. The drop is given
-below with the power on the sustained workload at TT (run signoff-10).
+below with the power on the sustained workload at TT (run signoff-12).
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Power at TT, workload               37.55 mW (54.81 mW in release 1.1)
-of which the SRAMs' views           4.56 mW (22.14 mW in release 1.1)
+Power at TT, workload               37.40 mW (37.55 mW in release 1.2)
+of which the SRAMs' views           4.56 mW
 of which the assumed SRAM power     16.50 mW
-of which the standard cells         16.49 mW
-Leakage at TT                       0.969 mW (0.990 mW before recovery)
+of which the standard cells         16.34 mW
+Leakage at TT                       0.966 mW (0.988 mW before recovery)
 Static IR drop, worst rail          1.39% (9.7 mV)
 ==================================  =========================================
 
@@ -204,29 +204,29 @@ carry the prefix ``tamega_alf_1200``. The constraint views carry the
 grade's period and its own clock arrivals.
 
 The grade's clock arrivals at its registers, which its port budgets count
-from, are given below (sign-off command, run signoff-10). The tree's skew
-at the flip-flops is 27.9 ps at SS, and its slew is under 60 ps at every pin
-at every corner (worst 54.5 ps at SS).
+from, are given below (sign-off command, run signoff-12). The tree's skew
+at the flip-flops is 33.3 ps at SS, and its slew is under 60 ps at every pin
+at every corner (worst 47.1 ps at SS in the clock slew script).
 
 ================  =========  =========  =========
 Clock             SS         TT         FF
 ================  =========  =========  =========
-``clk``           306 ps     227 ps     182 ps
-``ring_clk``      283 ps     211 ps     170 ps
+``clk``           315 ps     232 ps     185 ps
+``ring_clk``      246 ps     182 ps     146 ps
 ================  =========  =========  =========
 
 Power and drop on the same sustained workload at TT, which the grade runs
-in less time (run signoff-10), with the same feed points:
+in less time (run signoff-12), with the same feed points:
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Power at TT, workload               38.78 mW (57.79 mW in release 1.1)
-of which the SRAMs' views           4.80 mW (23.57 mW in release 1.1)
+Power at TT, workload               38.35 mW (38.78 mW in release 1.2)
+of which the SRAMs' views           4.80 mW
 of which the assumed SRAM power     16.50 mW
-of which the standard cells         17.48 mW
-Leakage at TT                       0.988 mW (1.019 mW before recovery)
-Static IR drop, worst rail          1.43% (10.0 mV)
+of which the standard cells         17.05 mW
+Leakage at TT                       0.982 mW (1.006 mW before recovery)
+Static IR drop, worst rail          1.42% (9.9 mV)
 ==================================  =========================================
 
 An SoC that uses both grades integrates the one whose views it reads; the
@@ -242,9 +242,8 @@ installed and was not run. The kit has no LVS deck, so the sign-off
 command's LVS check traces the GDS's metal and vias to the cells' pins and
 extracts no device. At the sample and result ports the timing models agree
 with the flat layout's timing within the specification's tolerance at every
-corner of the 1.2 GHz grade (worst +3.99 ps, ``make GRADE=1200
-liberty-ports``, run signoff-10) and at TT and FF of the 1.125 GHz block.
-At SS the block's setup arcs of ``smp_valid`` lie +6.97 ps (rise) and
-+5.98 ps (fall) above flat timing, over the 5 ps tolerance but on the
-pessimistic side: the model asks for up to 7 ps more setup time at that pin
-than the block needs (specification, section Hand-off views).
+corner of both grades (``make liberty-ports``, run signoff-12). Each input's
+setup arc holds with every output loaded up to the maximum capacitance of
+its model pin; at a lighter load ``smp_valid`` and ``res_ready`` need up to
+7 ps less setup time than the model asks (specification, section Hand-off
+views).

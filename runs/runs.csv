@@ -28,3 +28,8 @@ power-01c,"rtl L=18, SRAM clock gates, gate and buffer, commit b0ed032 (1.125 GH
 signoff-10,"rtl L=18, commit b0ed032, clean checkout (1.125 GHz / 1.2 GHz)",sign-off PASS for both grades; own scripts pass but the Liberty check at SS of 1.125 GHz,19.6 / 19.0,0.0,8.1 / 6.5,0,0,11039.6 / 11134.7,70868 / 71908,56.85 / 57.15
 signoff-11,"rtl L=18, release commit d3859cb, clean checkout (1.125 GHz / 1.2 GHz)",release sign-off PASS for both grades; own scripts pass but the Liberty check at SS of 1.125 GHz,19.6 / 19.0,0.0,8.1 / 6.5,0,0,11039.6 / 11134.7,70868 / 71908,56.85 / 57.15
 spares-01,"rtl L=18, spare clusters, commit 80588f2, 4 threads (1.125 GHz / 1.2 GHz)",5_4_fill (flow extraction); sign-off structure equiv rtl gatesim power pass at 1.125 GHz,18.7 / 12.1,0.0,5.4 / 8.1,-,-,11170.8 / 11299.6,72079 / 73280,-
+liberty-02,"release 1.2 layouts, Liberty arcs against flat timing (1.125 GHz / 1.2 GHz)",final (model writer and flat timing in one session); no layout made,-,-,-,-,-,-,-,-
+hold-01,"rtl L=18, second hold repair on the final global routes, 1.2 GHz grade from release 1.2's tree stage",5_4_fill; sign-off slack only,18.5,0.0,8.0,-,-,11193.6,72671,-
+tree-01,"rtl L=18, planned clock tree without spares, 4 threads (1.125 GHz / 1.2 GHz)",5_4_fill (flow extraction),15.6 / 8.8,0.0,4.1 / 8.0,-,0,- / -,69847 / 70427,-
+eco-01,"rehearsal ring_update_edge on the first layout with spares (1.125 GHz)",ECO layout; sign-off timing layout decks frozen PASS (PARTIAL),25.2,0.0,6.1,-,0,11170.8,72079,-
+signoff-12,"rtl L=18, release commit ef48f33, clean checkout (1.125 GHz / 1.2 GHz)",release sign-off PASS for both grades; every own script passes,25.3 / 25.4,0.0,8.5 / 7.7,0,0,11112.1 / 11151.3,71078 / 71511,57.08 / 57.20

@@ -101,8 +101,10 @@ writes the insertion by clock gate into the stage's clock report file.
 
 The figures of the routed layouts at SS and FF in the flow's reports are
 given below. Release 1.2's 1.125 GHz figures are those of power-01, equal to
-the rebuild; its 1.2 GHz figures are the release build's own stage reports
-(power-01 gives +13.9 ps setup and +6.5 ps hold at FF for that grade).
+the rebuild. The 1.2 GHz grade's stage reports in the release build were
+older than its final database, so its insertion, skew, cells, setup and
+hold are those of the final database timed again the same way, and its
+SRAM figures are power-01's.
 Clock buffers include the SRAM clock buffers and ``ring_clk``.
 
 ===============================  ==============  ==============  ==============  ==============
@@ -110,16 +112,16 @@ Figure (flow)                    1.125 GHz       1.125 GHz       1.2 GHz        
                                  release 1.2     tree-01         release 1.2     tree-01
 ===============================  ==============  ==============  ==============  ==============
 Clock buffers                    1,065           920             903             917
-clk insertion at SS, min         332.3 ps        300.4 ps        293.6 ps        293.2 ps
-clk insertion at SS, mean        345.4 ps        315.8 ps        306.0 ps        309.7 ps
-clk insertion at SS, max         357.0 ps        325.8 ps        329.7 ps        324.6 ps
-clk skew at SS, flip-flops       24.7 ps         25.5 ps         36.2 ps         31.4 ps
-SRAMs after the flip-flop mean   +22.3 to +42.4  -4.4 to +2.6    +21.4 to +44.3  -1.5 to +4.8
+clk insertion at SS, min         332.3 ps        300.4 ps        294.3 ps        293.2 ps
+clk insertion at SS, mean        345.4 ps        315.8 ps        305.0 ps        309.7 ps
+clk insertion at SS, max         357.0 ps        325.8 ps        320.4 ps        324.6 ps
+clk skew at SS, flip-flops       24.7 ps         25.5 ps         26.1 ps         31.4 ps
+SRAMs after the flip-flop mean   +22.3 to +42.4  -4.4 to +2.6    +31 to +50      -1.5 to +4.8
 SRAMs after own registers        not measured    -5.8 to +4.4    not measured    -2.9 to +7.5
 Hold buffers                     4,073           3,171           4,831           3,345
-Cells placed                     70,868          69,847          71,560          70,427
-Setup at SS                      +13.8 ps        +15.6 ps        +17.2 ps        +8.8 ps
-Hold at FF / SS                  +8.3 / +24.2    +4.1 / +24.5    +7.4 / +25.6    +8.0 / +25.6
+Cells placed                     70,868          69,847          71,908          70,427
+Setup at SS                      +13.8 ps        +15.6 ps        +13.9 ps        +8.8 ps
+Hold at FF / SS                  +8.3 / +24.2    +4.1 / +24.5    +6.5 / +22.1    +8.0 / +25.6
 Routing violations               0               0               0               0
 ===============================  ==============  ==============  ==============  ==============
 

@@ -128,19 +128,17 @@ multiplexer.
 Clock tree of the gated branches
 --------------------------------
 
-The gates are taken off the tree while it is built, since the tree builder
-would give the SRAMs a tree of their own. Each gate then becomes a sibling
-of the leaf buffer nearest its SRAM: its clock pin goes on that buffer's
-input net. It is swapped to the strongest gate (ICGx5, LVT) and stands
-halfway between that buffer and the SRAM's clock pin, and a BUFx12 against
-the SRAM's pin edge, level with the clock pin, drives the pin and nothing
-else. The gate cannot drive the pin itself, because its output transition
-into the pin's 25 fF alone is 60 ps at SS. The slew at the SRAM clock pins
-is 27 ps at SS. Gate and buffer take 65 to 80 ps at SS, more than the one
-buffer that they replace, so the SRAMs are clocked 22 to 42 ps after the
-mean of the flip-flops at SS at 1.125 GHz and 31 to 50 ps at 1.2 GHz (run
-power-01), where release 1.1 had 8 to 23 ps and 5 to 18 ps. The SRAM inputs
-take that as setup margin, and the reads and hold repair pay for it.
+In release 1.2 the gates were taken off the tree while it was built and
+hung on it afterwards, each swapped to ICGx5 and driving a BUFx12 at its
+SRAM's pin edge. Gate and buffer took 65 to 80 ps at SS, so the SRAMs were
+clocked 22 to 42 ps after the mean of the flip-flops at 1.125 GHz and 31
+to 50 ps at 1.2 GHz (run power-01). From release 1.3 the gates stay on the
+tree and the builder balances each SRAM's branch, gate and BUFx12, with the
+rest; the stage then trims the gate and buffer by threshold flavour until
+the SRAM is within 7 ps of its own registers on estimated wires (section
+Clock tree). The routed SRAMs are clocked -2.7 to +8.0 ps from their
+registers at 1.125 GHz and +0.5 to +6.2 ps at 1.2 GHz, and the slew at the
+SRAM clock pins stays under the 60 ps limit.
 
 Result
 ------
