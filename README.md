@@ -85,7 +85,7 @@ leakage recovery by threshold swaps on the routed database; the metal-only
 ECO stage with its base-layer and equivalence checks; the hand-off views
 and the integration notes; the sign-off command's release run, SIGNOFF
 PASS, and the leakage stage's frozen check for both grades (signoff-12),
-with every own script passing; `signoff/pending` is empty.
+with every own script passing.
 
 Engineering changes (specification, section Engineering changes; integration
 notes): 84 spare clusters in each layout, kept out of repair, threshold
@@ -124,7 +124,8 @@ Releases, each named by the commit that its release run built:
 - 1.3: `ef48f33` (signoff-12), both grades with spare cells, the ECO stage
   and the planned clock tree.
 
-Open, and listed in the run records or the specification:
+Open, and listed in the run records, the specification or `signoff/pending`
+(row `cell-power`):
 
 - The standard cells' power at 1.125 GHz is 16.34 mW, 0.16 mW over
   release 1.1's 16.17 mW with the SRAM gates (0.009 mW) and the spares
