@@ -40,15 +40,18 @@ function: $(SIGNOFF_DESIGN)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow through global placement with its checks runs for every grade,
-# side by side on their own cores, and every grade is judged.
+# The flow through global placement with its checks runs for every
+# configuration, in the layout lanes, and every configuration is judged.
 ci-flows:
 	@mkdir -p build
-	@pids=""; for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade ci-flow > build/ci_flow_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	@pids=""; for lane in $(LAYOUT_LANES); do \
+	  ( status=0; for grade in $$(echo $$lane | tr , " "); do \
+	      case " $(GRADES) " in *" $$grade "*) ;; *) continue;; esac; \
+	      $(MAKE) --no-print-directory GRADE=$$grade ci-flow > build/ci_flow_$$grade.log 2>&1 || status=1; \
+	    done; exit $$status ) & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do echo "== flow of grade $$grade"; cat build/ci_flow_$$grade.log; done; exit $$status
+	for grade in $(GRADES); do echo "== flow of $$grade"; cat build/ci_flow_$$grade.log; done; exit $$status
 
 ci: model-test cases-check function ci-flows
 

@@ -13,7 +13,7 @@ THREADS           ?= 8
 # exported to the layout tool, so a grade's make called from another's
 # would otherwise take the caller's folders from the environment.
 BUILD             ?= build/flow
-SYNTH_DIR          = $(BUILD)/synth
+SYNTH_DIR          = $(or $(SYNTH_BUILD),$(BUILD))/synth
 RESULTS_DIR        = $(BUILD)/layout
 FINAL_DIR          = $(BUILD)/final
 REPORTS_DIR        = $(BUILD)/reports
@@ -34,20 +34,27 @@ export SDC_FILE  = $(SDC_FUNC)
 # Settings by stage
 # ----------------------------------------------------------------------------
 
-# Floorplan: utilization of the scan netlist and macros, core inset
-export CORE_UTILIZATION ?= 54
+# Floorplan: utilization of the scan netlist and macros and the frozen core
+# width and height in um (flow/grade.mk), core inset
+export CORE_UTILIZATION CORE_SIZE
 export CORE_MARGIN      ?= 1.08
-# Frozen at RTL freeze: core width and height in um, from the scan netlist's
-# cells and the macros at 54% (run place-02)
-export CORE_SIZE        ?= 217.08 144.72
 
 # Macros: soft halo, narrowest useful gap to the core edge, row keep-out
 export MACRO_HALO       ?= 2.0
 export MACRO_EDGE_GAP   ?= 10.0
 export MACRO_ROW_HALO   ?= 1.0
 
-# Pins
-export PIN_ORDER        ?= flow/pin_order.txt
+# Pins: the order file, with the spans of the outline where a
+# configuration gives its own (PIN_SPANS, flow/grade.mk)
+export PIN_ORDER         = $(if $(PIN_SPANS),$(BUILD)/pin_order.txt,flow/pin_order.txt)
+
+$(BUILD)/pin_order.txt: flow/pin_order.txt flow/scripts/pin_spans.py flow/grade.mk
+	@mkdir -p $(BUILD)
+	python3 flow/scripts/pin_spans.py --spans "$(PIN_SPANS)" flow/pin_order.txt > $@
+
+# Macros: west and east ends of the window, where the line buffers stand,
+# as shares of the core width (flow/grade.mk)
+export WINDOW_SPAN
 
 # Spare-cell clusters: grid pitch in um (specification, engineering changes)
 export SPARE_PITCH_X    ?= 18.0
@@ -289,25 +296,29 @@ signoff-command: $(FINAL_V) $(FINAL_GDS) views $(SIGNOFF_DESIGN)
 signoff-grade: signoff-command
 	$(MAKE) -k signoff-scripts
 
-# Both grades' layouts and views, built side by side, each on its own cores
+# Every configuration's layout and views. The lanes run side by side, each
+# on its own cores, and the configurations of a lane one after the other.
 layouts:
 	@mkdir -p build
-	@pids=""; for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade final views > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	@pids=""; for lane in $(LAYOUT_LANES); do \
+	  ( status=0; for grade in $$(echo $$lane | tr , " "); do \
+	      case " $(GRADES) " in *" $$grade "*) ;; *) continue;; esac; \
+	      $(MAKE) --no-print-directory GRADE=$$grade final views > build/layout_$$grade.log 2>&1 || status=1; \
+	    done; exit $$status ) & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do echo "== layout $$grade"; tail -5 build/layout_$$grade.log; done; exit $$status
 
-# Both grades: the layouts and views are built side by side, each on its
-# own cores. The sign-off command then runs on one grade at a time, while
-# the own scripts run beside it, one grade after the other (they take a
-# few GB). Every grade is judged, whatever an earlier one gave; the logs
-# are build/signoff_commands.log and build/signoff_scripts.log, and the
-# summary names each grade with what failed in it.
+# Every configuration: the layouts and views are built in their lanes. The
+# sign-off command then runs on one configuration at a time, while the own
+# scripts run beside it, one configuration after the other (they take a few
+# GB). Every configuration is judged, whatever an earlier one gave; the
+# logs are build/signoff_commands.log and build/signoff_scripts.log, and
+# the summary names each with what failed in it.
 signoff: layouts
 	@rm -f build/signoff_result_*.txt
 	@( status=0; for grade in $(GRADES); do \
-	    echo "== sign-off command, grade $$grade"; \
+	    echo "== sign-off command, $$grade"; \
 	    $(MAKE) --no-print-directory GRADE=$$grade signoff-command > build/signoff_command_$$grade.log 2>&1; \
 	    result=$$?; cat build/signoff_command_$$grade.log; \
 	    verdict=$$(grep -o "^SIGNOFF [A-Z]*" build/signoff_command_$$grade.log | head -1 | cut -d" " -f2); \
@@ -316,7 +327,7 @@ signoff: layouts
 	      > build/signoff_result_$${grade}_command.txt; \
 	  done; exit $$status ) > build/signoff_commands.log 2>&1 & commands=$$!; \
 	( status=0; for grade in $(GRADES); do \
-	    echo "== own scripts, grade $$grade"; \
+	    echo "== own scripts, $$grade"; \
 	    $(MAKE) --no-print-directory -k GRADE=$$grade signoff-scripts > build/signoff_scripts_$$grade.log 2>&1; \
 	    result=$$?; cat build/signoff_scripts_$$grade.log; \
 	    if [ $$result -eq 0 ] && grep -q "^SIGNOFF SCRIPTS PASS" build/signoff_scripts_$$grade.log; then echo passed; \
@@ -330,11 +341,11 @@ signoff: layouts
 	for grade in $(GRADES); do \
 	  command=$$(cat build/signoff_result_$${grade}_command.txt 2>/dev/null || echo "failed (no result)"); \
 	  own=$$(cat build/signoff_result_$${grade}_scripts.txt 2>/dev/null || echo "failed (no result)"); \
-	  echo "grade $$grade: sign-off command $$command; own scripts $$own"; \
+	  echo "$$grade: sign-off command $$command; own scripts $$own"; \
 	  case "$$command $$own" in *failed*) failed="$$failed $$grade";; esac; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: not signed off, grades failing:$$failed"; exit 1; fi; \
-	echo "make signoff: every grade signed off ($(GRADES))"
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failing:$$failed"; exit 1; fi; \
+	echo "make signoff: every configuration signed off ($(GRADES))"
 
 # Leakage before recovery: the same layout built without the threshold
 # swaps into $(BUILD)_before, timed and powered by the sign-off command, so

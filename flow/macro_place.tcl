@@ -40,8 +40,9 @@ proc macro_size {inst} {
 # which spans the sample bus pins, and their pins face the window logic. One
 # M4 pitch is left so that the snap to the pin tracks stays inside the core.
 set track_step 0.048
-set window_west [expr {$core_x0 + 0.10 * $core_width}]
-set window_east [expr {$core_x0 + 0.60 * $core_width}]
+lassign $::env(WINDOW_SPAN) west_share east_share
+set window_west [expr {$core_x0 + $west_share * $core_width}]
+set window_east [expr {$core_x0 + $east_share * $core_width}]
 
 set buffer0 [find_macro u_win_buf0]
 lassign [macro_size $buffer0] width height

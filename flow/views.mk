@@ -87,10 +87,13 @@ $(VIEWS_DIR)/pin_order.txt: $(PIN_ORDER)
 views: $(VIEW_LEF) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_COPIES)
 
 # The committed LEF and models, renewed from the built ones. A grade keeps
-# the block's abstract, which its own must equal, and models of its own.
+# the block's abstract, which its own must equal, and models of its own;
+# the derivative has an abstract of its own too.
+VIEW_OWN_ABSTRACT ?=
+
 views-update: $(VIEW_LEF) $(VIEW_LIBS)
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
-ifeq ($(VIEW_NAME),$(DESIGN_TOP))
+ifneq ($(filter $(DESIGN_TOP),$(VIEW_NAME))$(VIEW_OWN_ABSTRACT),)
 	cp $^ $(COMMITTED_VIEWS_DIR)/
 else
 	cmp $(VIEW_LEF) $(COMMITTED_VIEWS_DIR)/$(DESIGN_TOP).lef

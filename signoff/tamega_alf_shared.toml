@@ -1,10 +1,10 @@
 # ============================================================================
-# tamega_alf_shared.toml  Sign-off settings that both speed grades share
+# tamega_alf_shared.toml  Sign-off settings that every configuration shares
 # ============================================================================
 
-# Included by the 1.125 GHz block's configuration and by the 1.2 GHz
-# grade's: the same RTL, macros, scan, power feed, crossings and coverage
-# exclusions, so that a change here reaches both.
+# Included by the 1.125 GHz block's configuration, the 1.2 GHz grade's and
+# the compact derivative's: the same RTL, macros, scan, power feed,
+# crossings and coverage exclusions, so that a change here reaches all.
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -35,6 +35,8 @@ reason = "scan flip-flops are swapped in and stitched after placement"
 # Assumption until integration gives the SoC's bump map: each rail is fed on
 # its M9 strap nearest each point of a 50 um grid (25, 75, 125 and 175 um
 # east by 25, 75 and 125 um north). The SRAM powers are the limits' own.
+# The derivative's die holds the same points, and its M9 straps stand where
+# the block's do, so the rule gives it the same feed.
 [power]
 sources.VDD = [
   ["M9",  30.08, 25.0], ["M9",  30.08, 75.0], ["M9",  30.08, 125.0],
