@@ -233,10 +233,20 @@ change described in `eco/NAME` to the grade's final database, and `make
 eco-base-layers`, `eco-equivalence`, `eco-timing`, `eco-signoff` and
 `eco-check-faults` check it (`eco/README.rst`).
 
-Required tools: the sign-off command `signoff` (its verdict is the project's
-sign-off), Verilator, OpenROAD, Yosys, KLayout, Python 3.11 and the ASAP7
-platform of OpenROAD-flow-scripts. The synthesis, layout, simulation and
-equivalence tools and their versions are listed in `tools/README.rst`.
+Required tools, by the part of the project that runs them:
+
+| Part | Tool |
+|---|---|
+| Sign-off (`make signoff`, `make function`, CI) | the sign-off command `signoff`, whose verdict is the project's sign-off; it brings the simulators, provers and checkers that its checks run |
+| Synthesis, layout, hand-off views, Liberty check | the synthesis and layout tools named in `tools/README.rst` |
+| Scan shift and four-state runs of the final netlist | the simulator named in `tools/README.rst` |
+| Equivalence of layout, final and engineering-change netlists | the equivalence checker named in `tools/README.rst` |
+| Clock slew and skew checks, pictures | OpenROAD |
+| GDS merge, base-layer check of engineering changes | KLayout (its Python module) |
+| Reference model, cases, reports | Python 3.11 |
+| Cells, SRAM views, rules | the ASAP7 platform of OpenROAD-flow-scripts |
+
+`tools/README.rst` gives each tool's version and the steps that it runs.
 
 ## Documents
 
