@@ -15,8 +15,10 @@ every finding with its failing case, its severity, the fix taken (or the
 reason for none) and the testbench run, assertion or flow run that covers it.
 Testbench runs are named by their plusargs (section Verification of the
 specification). Rows 18 to 24 are the cases of the SRAM clock gates
-(section Power of the specification), and rows 25 to 32 the cases of the
-spare cells and the ECO stage (section Engineering changes).
+(section Power of the specification), rows 25 to 32 the cases of the
+spare cells and the ECO stage (section Engineering changes), and rows 33
+to 37 the cases of the compact derivative's floorplan (section Compact
+derivative), worked through its outline before its first layout.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +293,53 @@ spare cells and the ECO stage (section Engineering changes).
      - minor
      - LVT gates and buffer, RVT flip-flop of the block's own kind.
      - the ECO rehearsal's slack at SS (run eco-01)
+   * - 33
+     - The derivative's north band (47.7 um above the large macros) holds
+       the line buffers, the window and the pins. With the block's rules,
+       the sample bus's last pins stand over the east line buffer, and
+       their wires must turn round it on a 198 um edge.
+     - serious
+     - The east line buffer stands between the two buses: the sample bus
+       ends 3 um west of it and the result stream starts 3 um east of it.
+     - global route of runs A and B (run compact-01): the tightest spot
+       leaves the north edge, and the three failing endpoints of run A
+       (-10.3 ps on the estimate) are gone
+   * - 34
+     - The pins of the derivative's shorter north edge stand closer:
+       1.06 um for the sample bus and 0.99 um for the result stream,
+       against 1.25 and 1.14 um in the block.
+     - minor
+     - None needed: on each layer they stand 2.12 and 1.98 um apart, at
+       least 31 tracks of M5 or M7.
+     - the floorplan check in CI and the pin script on the final layout
+       (runs compact-01 and signoff-13)
+   * - 35
+     - The spare grid at the block's pitch fits fewer points in a smaller
+       core, and the points inside macros take no cluster, so a register
+       may lie farther than the bound from a spare.
+     - serious
+     - The nominal pitch stays 18 by 16 um and the grid is fitted to the
+       outline (11 by 8 points, 17.97 by 16.47 um, 65 clusters).
+     - ``make spares`` at global placement in CI and on the final layout
+       (22.6 um at most to a spare flip-flop; run signoff-13)
+   * - 36
+     - The block's feed points at 175 um east and 125 um north could fall
+       outside the smaller die, or on no strap.
+     - minor
+     - None needed: the die is 199.80 by 133.92 um and its M9 straps stand
+       where the block's do, so the same 12 points of each rail lie on
+       straps inside it.
+     - the sign-off command's grid and IR checks on the derivative
+       (run signoff-13)
+   * - 37
+     - At 65% the repair and hold buffers have less room beside the
+       registers, so hold at FF may end under the flow's margin after
+       extraction.
+     - minor
+     - None taken: hold is repaired with the block's 8 ps margin at the
+       global route and stays positive after extraction.
+     - the sign-off command's hold slack at FF (run signoff-13); listed in
+       the README when under the margin
 
 2 Checked and found sound
 =========================

@@ -396,6 +396,8 @@ inside the flat session) had excluded the rest.
 
 .. include:: spec/speed_grade.rst
 
+.. include:: spec/compact.rst
+
 .. include:: spec/power.rst
 
 .. include:: spec/engineering_changes.rst
