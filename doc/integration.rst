@@ -232,6 +232,74 @@ Static IR drop, worst rail          1.42% (9.9 mV)
 An SoC that uses both grades integrates the one whose views it reads; the
 two layouts differ in their cells and wires, not in their outline or pins.
 
+Compact derivative
+==================
+
+The compact derivative is the 1.125 GHz block in a smaller outline: the
+same RTL, function, ports, clock, modes, constraints, pin order (order,
+edges and layers), macros, test and programming sequence, cycle for cycle
+at the ports. Its die is 199.80 by 133.92 um (26,757 um2, against
+32,202 um2), 3:2 with the long side north. What differs for integration
+is below.
+
+``make GRADE=compact views`` builds the derivative's views into
+``build/compact/views``, with the prefix ``tamega_alf_compact``. Its
+abstract and timing models are kept as ``views/tamega_alf_compact.lef``,
+``views/tamega_alf_compact_SS.lib`` and so on (cell ``tamega_alf``,
+library ``tamega_alf_compact_SS`` and so on). The constraint views carry the
+derivative's own clock arrivals.
+
+The pins keep the block's order, edges and layers, and take their own
+positions, frozen with the outline. Each group spreads its pins evenly over
+its span and alternates their layers, starting with the first layer named.
+The derivative's pin order file (``pin_order.txt`` in its views) gives the
+spans, and the abstract gives every pin's place.
+
+==============  =====  =====================  =====================  =======
+Group           Pins   First pin              Last pin               Step
+==============  =====  =====================  =====================  =======
+Sample bus      98     ``smp_valid``, x 5.05  ``smp_data[79]``,      1.06 um
+(north, M5                                    x 107.79
+and M7)
+Result stream   66     ``res_valid``,         ``res_data[0]``,       0.99 um
+(north, M5             x 130.52               x 194.77
+and M7)
+West group      41     ``scan_out[15]``,      ``clk``, y 130.19      0.92 um
+(M4 and M6)            y 93.32
+==============  =====  =====================  =====================  =======
+
+Positions are in um from the die's lower left corner, at the pin's centre.
+The east line buffer stands in the 22.7 um gap between the two north
+buses, so the sample bus covers the west and centre of the edge and the
+result stream its east, as in the block.
+
+The derivative's clock arrivals at its registers, which its port budgets
+count from, are given below (sign-off command, run signoff-13). The tree's
+skew at the flip-flops is 29.9 ps at SS, and its slew is under 60 ps at
+every pin at every corner (worst 49.1 ps at SS in the clock slew script).
+
+================  =========  =========  =========
+Clock             SS         TT         FF
+================  =========  =========  =========
+``clk``           333 ps     244 ps     193 ps
+``ring_clk``      309 ps     226 ps     179 ps
+================  =========  =========  =========
+
+Power and drop on the same sustained workload at TT (run signoff-13),
+with the block's 12 feed points a rail, which all lie inside the smaller
+die:
+
+==================================  =========================================
+Figure                              Value
+==================================  =========================================
+Power at TT, workload               37.58 mW (block 37.40 mW)
+of which the SRAMs' views           4.57 mW
+of which the assumed SRAM power     16.50 mW
+of which the standard cells         16.51 mW
+Leakage at TT                       0.971 mW (0.985 mW before recovery)
+Static IR drop, worst rail          1.45% (10.1 mV)
+==================================  =========================================
+
 Estimates and what was not run
 ==============================
 

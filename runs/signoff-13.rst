@@ -14,8 +14,9 @@ The compact derivative's layout of run compact-01 B (commit ``c0a18dc``,
 ``--record`` (``signoff/tamega_alf_compact.toml``, no release bars, 7
 cores, 85 minutes beside other runs), and ``make GRADE=compact
 signoff-scripts`` ran every own script on it. The same layout without
-threshold swaps (``make GRADE=compact leakage-before``) gave the leakage
-before recovery.
+threshold swaps (``make GRADE=compact leakage-before``, the command's
+power and slack checks) gave the leakage before recovery: 0.985 mW at TT,
+with the same worst setup and hold slack as after the swaps.
 
 The 1.125 GHz block and the 1.2 GHz grade kept their release 1.3 layouts
 (the final DEFs are byte for byte those of signoff-12). Their figures were
@@ -75,7 +76,7 @@ Hold at FF / SS (ps)                +8.5 / +25.1       +6.9 / +22.6
 Power at TT, workload               37.40 mW           37.58 mW
 Standard cells (power breakdown)    16.34 mW           16.51 mW
 Clock buffers, hold buffers         933, 3,412         930, 2,979
-Leakage at TT, after recovery       0.966 mW           0.971 mW
+Leakage at TT, before / after       0.988 / 0.966 mW   0.985 / 0.971 mW
 IR drop, worst rail                 1.39%              1.45%
 ``clk`` arrival at SS, skew         330 ps, 27.5 ps    333 ps, 29.9 ps
 Clock slew, worst at SS (script)    46.8 ps            49.1 ps
