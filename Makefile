@@ -41,10 +41,16 @@ function: $(SIGNOFF_DESIGN)
 # ----------------------------------------------------------------------------
 
 # The flow through global placement with its checks runs for every
-# configuration, in the layout lanes, and every configuration is judged.
+# configuration, each in a lane of its own, and every configuration is
+# judged. The derivative lays out the block's netlist, so that netlist is
+# synthesized first and the three flows then run side by side.
+CI_LANES ?= 1125 1200 compact
+
 ci-flows:
 	@mkdir -p build
-	@pids=""; for lane in $(LAYOUT_LANES); do \
+	@case " $(GRADES) " in *" compact "*) $(MAKE) --no-print-directory GRADE=1125 synth > build/ci_synth_1125.log 2>&1 \
+	  || { tail -20 build/ci_synth_1125.log; exit 1; };; esac
+	@pids=""; for lane in $(CI_LANES); do \
 	  ( status=0; for grade in $$(echo $$lane | tr , " "); do \
 	      case " $(GRADES) " in *" $$grade "*) ;; *) continue;; esac; \
 	      $(MAKE) --no-print-directory GRADE=$$grade ci-flow > build/ci_flow_$$grade.log 2>&1 || status=1; \
