@@ -15,10 +15,11 @@ ECO_DIR          = $(BUILD)/eco/$(ECO_NAME)$(if $(ECO_FAULT),_fault_$(ECO_FAULT)
 ECO_DESCRIPTION  = $(firstword $(wildcard $(ECO)/eco_$(GRADE).toml) $(ECO)/eco.toml)
 ECO_PATCH        = $(ECO)/rtl.patch
 
-# The start: the grade's final database, DEF and GDS
-ECO_START_ODB   ?= $(FINAL_ODB)
-ECO_START_DEF   ?= $(FINAL_DEF)
-ECO_START_GDS   ?= $(FINAL_GDS)
+# The start: the grade's final database, DEF, GDS and scan chain file
+ECO_START_ODB    ?= $(FINAL_ODB)
+ECO_START_DEF    ?= $(FINAL_DEF)
+ECO_START_GDS    ?= $(FINAL_GDS)
+ECO_START_CHAINS ?= $(SCAN_CHAIN_FILE)
 
 ECO_PLAN         = $(ECO_DIR)/plan.tcl
 ECO_ODB          = $(ECO_DIR)/$(DESIGN_TOP).odb
@@ -28,6 +29,7 @@ ECO_GDS          = $(ECO_DIR)/$(DESIGN_TOP).gds
 ECO_RTL_DIR      = $(ECO_DIR)/source
 ECO_SOURCES      = $(addprefix $(ECO_RTL_DIR)/,$(DESIGN_SOURCES))
 ECO_REPORTS      = $(ECO_DIR)/reports
+ECO_CHAINS       = $(ECO_DIR)/scan_chains.txt
 
 ECO_SIGNOFF_CONFIG ?= $(if $(filter 1200,$(GRADE)),signoff/tamega_alf_1200_eco.toml,signoff/tamega_alf_eco.toml)
 ECO_SIGNOFF_OUT    ?= build/signoff/eco_$(ECO_NAME)$(if $(filter 1200,$(GRADE)),_1200)
@@ -69,6 +71,8 @@ eco-views: eco-layout
 	$(MAKE) --no-print-directory -o $(ECO_ODB) -o $(ECO_DEF) -o $(ECO_V) -o $(ECO_GDS) ECO= \
 	  VIEWS_DIR=$(ECO_DIR)/views VIEWS_LOG_DIR=$(ECO_DIR)/views_logs \
 	  FINAL_ODB=$(ECO_ODB) FINAL_DEF=$(ECO_DEF) FINAL_V=$(ECO_V) FINAL_GDS=$(ECO_GDS) views
+
+eco-netlist: $(ECO_V)
 
 eco: eco-layout eco-views
 	$(eco_given)
@@ -132,6 +136,23 @@ eco-equivalence: $(ECO_V)
 	$(eco_rtl)
 	$(eco_equivalence)
 
+# ----------------------------------------------------------------------------
+# Scan chains of the change
+# ----------------------------------------------------------------------------
+
+# The start's chain file with every spare flip-flop of a [[chain]] entry
+# placed ahead of the register it now feeds, then the block's scan shift
+# script on the change's netlist and that file. The chain file is not
+# made again from the layout, because no stage after the change restitches.
+$(ECO_CHAINS): $(ECO_DESCRIPTION) $(ECO_V) flow/scripts/eco_chains.py
+	@test -f $(ECO_START_CHAINS) || (echo "FAIL no start chain file $(ECO_START_CHAINS)"; exit 1)
+	python3 flow/scripts/eco_chains.py $(if $(ECO_FAULT),--fault $(ECO_FAULT)) --chains $(ECO_START_CHAINS) \
+	  --out $@ $(ECO_DESCRIPTION)
+
+eco-scan-shift: $(ECO_CHAINS)
+	$(MAKE) --no-print-directory -o $(ECO_V) ECO= FINAL_V=$(ECO_V) SCAN_CHAIN_FILE=$(ECO_CHAINS) \
+	  CHECKS_DIR=$(ECO_DIR)/checks scan-shift
+
 # The sign-off command's timing, layout and decks on the change, with its
 # frozen check against the start. It needs about 30 GB.
 eco-signoff: eco $(SIGNOFF_DESIGN)
@@ -161,5 +182,33 @@ eco-check-faults:
 	  if grep -q "^EQCHECK exit 1:" $(BUILD)/eco/$(ECO_NAME)_fault_function/check.log; then \
 	    echo "FAULT function: equivalence check failed as it must"; \
 	  else echo "FAULT function: equivalence check did not find the fault"; exit 1; fi
+	@if grep -q '^\[\[chain\]\]' $(ECO_DESCRIPTION); then $(MAKE) --no-print-directory eco-scan-faults; \
+	  else echo "FAULT order, unlinked: $(ECO_DESCRIPTION) adds no register, so no scan link to break"; fi
 
-.PHONY: eco eco-layout eco-views eco-timing eco-base-layers eco-equivalence eco-signoff eco-check-faults
+# Two scan faults: the change's netlist against a chain file with the spare
+# one place late (order), and a layout of the change without its chain links
+# against the start's chain file (unlinked). The scan chain check must fail
+# both.
+ECO_ORDER_DIR    = $(BUILD)/eco/$(ECO_NAME)_fault_order
+ECO_UNLINKED_DIR = $(BUILD)/eco/$(ECO_NAME)_fault_unlinked
+
+eco-scan-faults: $(ECO_V)
+	@mkdir -p $(ECO_ORDER_DIR)
+	@python3 flow/scripts/eco_chains.py --fault order --chains $(ECO_START_CHAINS) \
+	  --out $(ECO_ORDER_DIR)/scan_chains.txt $(ECO_DESCRIPTION) > $(ECO_ORDER_DIR)/check.log 2>&1; \
+	  python3 flow/checks/scan_chains.py --netlist $(ECO_V) --chains $(ECO_ORDER_DIR)/scan_chains.txt \
+	    --expect $(ECO_ORDER_DIR)/scan_expect.txt >> $(ECO_ORDER_DIR)/check.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(ECO_ORDER_DIR)/check.log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q "differ from position" $(ECO_ORDER_DIR)/check.log; then \
+	    echo "FAULT order: scan chain check failed as it must"; \
+	  else echo "FAULT order: scan chain check did not fail"; exit 1; fi
+	$(MAKE) --no-print-directory eco-netlist ECO_FAULT=unlinked
+	@python3 flow/checks/scan_chains.py --netlist $(ECO_UNLINKED_DIR)/$(DESIGN_TOP).v --chains $(ECO_START_CHAINS) \
+	  --expect $(ECO_UNLINKED_DIR)/scan_expect.txt > $(ECO_UNLINKED_DIR)/check.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(ECO_UNLINKED_DIR)/check.log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q "is clocked but on no chain" $(ECO_UNLINKED_DIR)/check.log; then \
+	    echo "FAULT unlinked: scan chain check failed as it must"; \
+	  else echo "FAULT unlinked: scan chain check did not fail"; exit 1; fi
+
+.PHONY: eco eco-layout eco-netlist eco-views eco-timing eco-base-layers eco-equivalence eco-scan-shift eco-signoff \
+        eco-check-faults eco-scan-faults

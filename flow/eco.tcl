@@ -15,6 +15,7 @@ set eco_nets        {}
 set eco_spares      {}
 set eco_cuts        {}
 set eco_connects    {}
+set eco_chain_links {}
 set eco_trial_edits {}
 source $::env(ECO_PLAN)
 
@@ -175,6 +176,44 @@ foreach join $joins {
   }
 }
 
+# A spare flip-flop joins the scan chain before the register that follows
+# it: that register's scan input moves to the spare's output, and the spare
+# takes the old scan source and the scan enable net of that register.
+set chain_notes {}
+foreach link $eco_chain_links {
+  lassign $link spare following
+  set scan_in [eco_iterm $following/SI]
+  if {![string match SDFH* [[[$scan_in getInst] getMaster] getName]]} {
+    error "eco: $following is not a scan flip-flop"
+  }
+  set source [$scan_in getNet]
+  set enable [[eco_iterm $following/SE] getNet]
+  if {$source eq "NULL" || $enable eq "NULL"} {
+    error "eco: $following has no scan source or scan enable net"
+  }
+  foreach move $moves {
+    if {[lindex $move 0] eq $scan_in} {
+      error "eco: $following/SI is moved by a cut and by the chain link of $spare"
+    }
+  }
+  set output ""
+  foreach join $joins {
+    lassign $join iterm net
+    if {$iterm eq [eco_iterm $spare/QN]} {
+      set output $net
+    }
+    if {$iterm in [list [eco_iterm $spare/SI] [eco_iterm $spare/SE]]} {
+      error "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is set by the chain link"
+    }
+  }
+  if {$output eq ""} {
+    error "eco: $spare/QN joins no net"
+  }
+  lappend joins [list $scan_in $output] [list [eco_iterm $spare/SI] $source] [list [eco_iterm $spare/SE] $enable]
+  lappend chain_notes [format "ECO chain %s before %s, scan source %s, scan enable %s" $spare $following \
+                         [$source getName] [$enable getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -275,6 +314,8 @@ foreach spare $eco_spares inst $spare_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    # The scan pins join the chain wherever the spare lies, so they give no reach.
+    if {[[$iterm getMTerm] getName] in {SI SE}} continue
     foreach other [$net getITerms] {
       set peer [$other getInst]
       if {[string match spare_* [$peer getName]]} continue
@@ -291,8 +332,11 @@ foreach spare $eco_spares inst $spare_insts {
           [expr {$distance < 0 ? -1.0 : double($distance) / $dbu}]]
 }
 
-puts [format "ECO nets_created %d sinks_moved %d pins_connected %d nets_rerouted %d router_markers %d antenna_violations %d" \
-        [llength $eco_nets] $moved [llength $joins] [llength $touched] $markers $antennas]
+foreach note $chain_notes {
+  puts $note
+}
+puts [format "ECO nets_created %d sinks_moved %d pins_connected %d chain_links %d nets_rerouted %d router_markers %d antenna_violations %d" \
+        [llength $eco_nets] $moved [llength $joins] [llength $eco_chain_links] [llength $touched] $markers $antennas]
 
 # ----------------------------------------------------------------------------
 # Outputs

@@ -9,6 +9,7 @@ set eco_nets        {}
 set eco_spares      {}
 set eco_cuts        {}
 set eco_connects    {}
+set eco_chain_links {}
 set eco_trial_edits {}
 source $::env(ECO_PLAN)
 

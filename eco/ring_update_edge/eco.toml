@@ -7,8 +7,9 @@
 # ~update_held). The port register has only QN, so the spare flip-flop
 # samples ~port_update and its QN is update_held. One NOR gives update and a
 # spare inverter gives ~update to every sink that reads ~port_update now.
-# The scan input of the next register in the chain stays on the old net;
-# in the released layout the chain runs on to port_si.
+# The spare flip-flop joins the ring's scan chain between the port register
+# and port_si, the next register of the released layout's chain, so the
+# cut keeps port_si's scan input for the chain link to move.
 
 nets = ["eco_update_held", "eco_update", "eco_update_n"]
 
@@ -36,6 +37,14 @@ takes = "update"
 [[spare]]
 name  = "spare_079_inv_0"
 takes = "~update, for the sinks of ~port_update"
+
+# ----------------------------------------------------------------------------
+# Scan chain
+# ----------------------------------------------------------------------------
+
+[[chain]]
+spare = "spare_079_ff"
+next  = "u_ring.port_si$_DFF_P_"
 
 # ----------------------------------------------------------------------------
 # Connections

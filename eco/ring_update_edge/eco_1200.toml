@@ -7,9 +7,10 @@
 # ~update_held). The port register has only QN, so the spare flip-flop
 # samples ~port_update and its QN is update_held. One NOR gives update and a
 # spare inverter gives ~update to every sink that reads ~port_update now.
-# The scan input of the next register in the chain stays on the old net.
-# The grade's layout has its own placement, so its port register sits near
-# another cluster and its chain runs on to chain_status[31].
+# The grade's layout has its own placement, so its chain runs from the
+# port register on to chain_status[31]. The spare flip-flop joins the
+# chain between the two, so the cut keeps that scan input for the chain
+# link to move.
 
 nets = ["eco_update_held", "eco_update", "eco_update_n"]
 
@@ -37,6 +38,14 @@ takes = "update"
 [[spare]]
 name  = "spare_079_inv_0"
 takes = "~update, for the sinks of ~port_update"
+
+# ----------------------------------------------------------------------------
+# Scan chain
+# ----------------------------------------------------------------------------
+
+[[chain]]
+spare = "spare_079_ff"
+next  = "u_ring.chain_status[31]$_DFF_P_"
 
 # ----------------------------------------------------------------------------
 # Connections

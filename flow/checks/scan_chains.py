@@ -207,15 +207,21 @@ def main():
         print(f"chain {chain:>2} length {len(entries):>5} parity {parity} netlist length {len(flops):>5}")
 
     # Full scan and balance
-    # Spare flip-flops stay off the chains until an ECO takes them.
+    # A spare flip-flop with a tied clock is idle and on no chain. One that an
+    # ECO clocked is a register of the block and must be on its chain.
     spares = {instance for instance, master in masters.items()
               if SCAN_FLOP.match(master) and instance.startswith("spare_")}
+    taken = {flop for flop in spares if clock_of(flop, masters, pins, drivers, alias) is not None}
+    idle = spares - taken
     chained = {flop for chain in traced for flop in traced[chain][0]}
-    for flop in sorted(spares & chained)[:5]:
-        failures.append(f"spare flip-flop {flop} is on a chain")
-    flops_total = sum(1 for master in masters.values() if SCAN_FLOP.match(master)) - len(spares)
-    in_chains = len(chained - spares)
-    print(f"scan flops {flops_total} in chains {in_chains} spare flip-flops {len(spares)}")
+    for flop in sorted(idle & chained)[:5]:
+        failures.append(f"spare flip-flop {flop} has a tied clock but is on a chain")
+    for flop in sorted(taken - chained)[:5]:
+        failures.append(f"spare flip-flop {flop} is clocked but on no chain")
+    flops_total = sum(1 for master in masters.values() if SCAN_FLOP.match(master)) - len(idle)
+    in_chains = len(chained - idle)
+    print(f"scan flops {flops_total} in chains {in_chains} spare flip-flops {len(spares)} "
+          f"taken by an ECO {len(taken)}")
     if in_chains != flops_total:
         failures.append(f"{flops_total - in_chains} scan flops are in no chain")
     core_lengths = [len(traced[chain][0]) for chain in range(CHAINS) if chain != RING_CHAIN]

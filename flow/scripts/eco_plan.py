@@ -11,7 +11,7 @@ from pathlib import Path
 
 SPARE = re.compile(r"^(spare_\d{3})_(ff|inv_[01]|nand_[01]|nor_[01]|ao22|aoi22|oai22|xor|buf|tie_[01])$")
 OUTPUTS = {"Y", "QN", "L", "H"}
-KEYS = {"nets", "cut", "spare", "connect"}
+KEYS = {"nets", "cut", "spare", "connect", "chain"}
 
 
 def fail(message):
@@ -37,7 +37,7 @@ def tcl(word):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True, type=Path)
-parser.add_argument("--fault", choices=["function", "resize"])
+parser.add_argument("--fault", choices=["function", "resize", "unlinked"])
 parser.add_argument("description", type=Path)
 arguments = parser.parse_args()
 
@@ -52,6 +52,7 @@ nets = description.get("nets", [])
 cuts = description.get("cut", [])
 spares = description.get("spare", [])
 connects = dict(description.get("connect", {}))
+chains = description.get("chain", [])
 if not connects and not cuts:
     fail(f"{arguments.description} changes nothing")
 if len(set(nets)) != len(nets):
@@ -92,6 +93,31 @@ for name in spare_names:
     if name not in used:
         fail(f"{name} is listed but takes no connection")
 
+# A spare flip-flop joins its scan chain before the register named next: the
+# stage moves that register's scan input to the spare's QN and gives the
+# spare the old scan source and the scan enable.
+linked = []
+for chain in chains:
+    if set(chain) != {"spare", "next"}:
+        fail(f"a chain entry needs spare and next only: {chain}")
+    spare, following = chain["spare"], chain["next"]
+    if spare not in spare_names or not spare.endswith("_ff"):
+        fail(f"chain: {spare} is not a spare flip-flop of the description")
+    if spare in linked:
+        fail(f"chain: {spare} is linked twice")
+    if f"{spare}/QN" not in connects:
+        fail(f"chain: {spare}/QN joins no net, so it cannot drive {following}/SI")
+    for pin in ("SI", "SE"):
+        if f"{spare}/{pin}" in connects:
+            fail(f"chain: {spare}/{pin} is set by the chain link, not by [connect]")
+    if "/" in following or following.startswith("spare_"):
+        fail(f"chain: next names a register of the block, not {following}")
+    linked.append(spare)
+
+for name in spare_names:
+    if name.endswith("_ff") and name not in linked and arguments.fault != "unlinked":
+        fail(f"{name} is a register bit that joins no scan chain: give it a [[chain]] entry")
+
 # ----------------------------------------------------------------------------
 # Faults for the checks' own test
 # ----------------------------------------------------------------------------
@@ -116,6 +142,12 @@ elif arguments.fault == "resize":
         fail("no spare gate to resize")
     trial_edits.append(f"[list eco_resize_smaller {tcl(gate)}]")
     print(f"eco_plan: fault resize, {gate} to a smaller drive")
+elif arguments.fault == "unlinked":
+    # The spare flip-flops stay off their chains, with SI and SE tied.
+    if not chains:
+        fail("no chain link to leave out")
+    print(f"eco_plan: fault unlinked, {len(chains)} chain links left out")
+    chains = []
 
 # ----------------------------------------------------------------------------
 # Plan
@@ -134,10 +166,12 @@ for cut in cuts:
     lines.append(f"lappend eco_cuts [list {source} {{{keep}}} {tcl(cut.get('to', ''))}]")
 for pin, net in connects.items():
     lines.append(f"lappend eco_connects [list {tcl(pin)} {tcl(net)}]")
+for chain in chains:
+    lines.append(f"lappend eco_chain_links [list {tcl(chain['spare'])} {tcl(chain['next'])}]")
 for edit in trial_edits:
     lines.append(f"lappend eco_trial_edits {edit}")
 
 arguments.out.parent.mkdir(parents=True, exist_ok=True)
 arguments.out.write_text("\n".join(lines) + "\n")
 print(f"eco_plan: {len(nets)} nets, {len(cuts)} cuts, {len(spares)} spares, "
-      f"{len(connects)} connections -> {arguments.out}")
+      f"{len(connects)} connections, {len(chains)} chain links -> {arguments.out}")
