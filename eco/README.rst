@@ -50,15 +50,38 @@ Key                Meaning
                    (``takes``, free text for the records)
 ``[connect]``      pin of a listed spare = net it joins; a spare input leaves
                    its tie net, an output was free
+``[[chain]]``      a spare flip-flop (``spare``) that joins the scan chain ahead of
+                   the register ``next``, which is named without a pin
 =================  ==============================================================
 
 A spare is taken only while all its inputs are on its cluster's tie nets
 (``spare_NNN_lo_0`` and ``_lo_1``) and its output is free, so a spare used
 by one change cannot be taken again by the next. The clock pin of a spare
 flip-flop must join a clock leaf net of the tree, normally the net on the
-clock pin of a register next to it. Its scan input and scan enable stay
-tied. Existing sinks move only by a cut, and no cell is added, moved,
-resized or swapped.
+clock pin of a register next to it. Existing sinks move only by a cut, and
+no cell is added, moved, resized or swapped.
+
+Scan chains
+===========
+
+Every spare flip-flop that a change takes must have a ``[[chain]]``
+entry, so that the added register is scanned like the rest of the block.
+The stage moves the scan input of ``next`` from its old scan source to the
+net on the spare's QN, connects the spare's scan input to that old source
+and its scan enable to the net on the scan enable pin of ``next``. The
+spare thus sits between two neighbours of the chain, in the chain and
+clock domain of ``next``. Its QN is also its function output, so the cut
+of a change must leave the scan input of ``next`` where it is (``except``),
+and the description must connect the spare's QN. SDFHx1 has only QN, so
+the chain gains one inversion.
+
+The stitch is not run again after a change, so the chain file of the
+change is written from the start's (``reports/scan_chains.txt`` of the
+grade) with each linked spare inserted ahead of ``next``, inverting.
+The scan chain check traces the chains of the change's netlist against
+that file, and the scan shift simulation then shifts through every chain
+of the netlist. A spare flip-flop whose clock pin is tied is idle and must
+be on no chain. One whose clock reaches a clock port must be on its chain.
 
 Flow
 ====
@@ -74,20 +97,29 @@ Target                    Work
                           route, detailed route of the touched nets; database, DEF,
                           netlist, GDS and the hand-off views (``views/``)
 ``eco-timing``            setup and hold at SS and FF in both modes, start and change,
-                          and the worst paths through each new net and into each spare
-                          flip-flop, into ``reports/timing.txt``
+                          the worst paths through each new net and into each spare
+                          flip-flop, and every endpoint reached through a new net with
+                          its slack on the start (``reports/endpoints.txt``); the
+                          summary goes into ``reports/timing.txt``
 ``eco-base-layers``       every layer below M1 equal to the start's (XOR per layer) and
                           every cell's master, place and orientation equal; lists the
                           metal and via layers that changed
 ``eco-equivalence``       the netlist of the change against the patched RTL, with scan
                           held off; only exit 0 passes
+``eco-scan-shift``        the chain file of the change (``scan_chains.txt``), the scan
+                          chain check and the block's scan shift simulation on the
+                          change's netlist, in ``checks/``
 ``eco-signoff``           the sign-off command's timing, layout, decks and frozen groups
                           on the change, into ``build/signoff/eco_NAME``
-``eco-check-faults``      both own checks on changes made wrong at run time: a spare
-                          gate resized (base layers must fail) and an input of the new
-                          logic tied low (equivalence must fail)
+``eco-check-faults``      the own checks on changes made wrong at run time: a spare
+                          gate resized (base layers must fail), an input of the new
+                          logic tied low (equivalence must fail), and where the change
+                          links a spare flip-flop, a chain file with the spare one
+                          place late and a layout without the link (the scan chain
+                          check must fail both)
 ========================  ================================================================
 
-The start is the grade's final database, DEF and GDS. ``ECO_START_ODB``,
-``ECO_START_DEF`` and ``ECO_START_GDS`` name another start, such as the
-layout of an earlier change.
+The start is the grade's final database, DEF, GDS and scan chain file.
+``ECO_START_ODB``, ``ECO_START_DEF``, ``ECO_START_GDS`` and
+``ECO_START_CHAINS`` name another start, such as the layout of an earlier
+change and its chain file.

@@ -82,12 +82,14 @@ eco: eco-layout eco-views
 # Timing at SS and FF in both modes, start and change
 # ----------------------------------------------------------------------------
 
-# The worst figures of start and change, then the worst paths through every
-# new net and into every spare flip-flop taken
+# The worst figures of start and change, the worst paths through every new
+# net and into every spare flip-flop taken, and every endpoint reached
+# through a new net with its slack on the start (reports/endpoints.txt); the
+# worst of those for each net, check, mode and corner close timing.txt.
 
 eco-timing: $(ECO_ODB) flow/eco_paths.tcl flow/report_stage.tcl
 	@mkdir -p $(ECO_REPORTS)
-	@rm -f $(ECO_REPORTS)/timing.txt
+	@rm -f $(ECO_REPORTS)/timing.txt $(ECO_REPORTS)/endpoints.txt
 	for layout in start=$(ECO_START_ODB) eco=$(ECO_ODB); do \
 	  for mode in func=$(SDC_FUNC) shift=$(SDC_SHIFT); do \
 	    for corner in slow fast; do \
@@ -106,8 +108,15 @@ eco-timing: $(ECO_ODB) flow/eco_paths.tcl flow/report_stage.tcl
 	      SDC_FILE=$${mode#*=} taskset -c $(PIN_CPUS) $(PNR) flow/eco_paths.tcl > $$log 2>&1 \
 	      || { tail -20 $$log; exit 1; }; \
 	    grep -h "^ECO_PATH" $$log >> $(ECO_REPORTS)/timing.txt; \
+	    ECO_BEFORE=1 ECO_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_PLAN) ECO_MODE=$${mode%%=*} STAGE_INPUT=$(ECO_START_ODB) \
+	      CORNERS=$$corner SDC_FILE=$${mode#*=} taskset -c $(PIN_CPUS) $(PNR) flow/eco_paths.tcl > $${log%.log}_before.log 2>&1 \
+	      || { tail -20 $${log%.log}_before.log; exit 1; }; \
+	    awk -v mode=$${mode%%=*} -v corner=$$corner \
+	      '{ print "ECO_ENDPOINT", $$1, "mode", mode, "corner", corner, $$2, $$3, "slack_ps", $$4, "before_ps", $$5 }' \
+	      $(ECO_REPORTS)/endpoints_$${mode%%=*}_$$corner.txt.before >> $(ECO_REPORTS)/endpoints.txt; \
 	  done; \
 	done
+	sort -k 10,10g $(ECO_REPORTS)/endpoints.txt | awk '!seen[$$2 " " $$4 " " $$6 " " $$7]++' >> $(ECO_REPORTS)/timing.txt
 	cat $(ECO_REPORTS)/timing.txt
 
 # ----------------------------------------------------------------------------

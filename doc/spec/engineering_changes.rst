@@ -75,7 +75,7 @@ stages keep them where they are:
 - Clock tree: the builder follows only the clock nets, and no spare is on
   one.
 - Scan: the stitch and the restitch behind the tree skip the spares, so no
-  chain runs through them.
+  chain runs through them until an ECO links one in.
 - Fill: the filler cells go round the placed spares.
 
 ``make spares`` checks a layout against the stage that placed them: every
@@ -99,10 +99,22 @@ hand-off views beside the grade's build. It connects and disconnects pins
 only, and refuses a spare that an earlier change already took. It adds,
 moves, resizes or swaps no cell.
 
+A register bit that an ECO adds joins its scan chain by metal, because full
+scan must hold after the change as before it. The description names the
+register of the chain that the spare flip-flop is to precede. The stage cuts
+that one link of the chain: the register's scan input moves from its old
+scan source to the spare's QN, and the spare's scan input takes the old
+source and its scan enable the register's scan enable net. The chain grows
+by one bit and one inversion (SDFHx1 has only QN). No stage restitches
+after the change, so the change's chain file is the start's with the spare
+inserted, and the scan chain check and the scan shift simulation run on
+the change's netlist against it.
+
 A change is accepted when the checks of the table below pass. Each own
 check was seen to fail on a change made wrong on purpose (``make
-eco-check-faults``): one that resizes a spare and one that implements the
-unchanged function.
+eco-check-faults``): one that resizes a spare, one that implements the
+unchanged function, and for a linked spare flip-flop a chain file with the
+spare one place late and a layout without the link.
 
 ==========================  ========================================================
 Check                       Pass condition
@@ -116,9 +128,14 @@ Sign-off command            its timing, layout and decks groups, and the frozen 
                             against the start database (placement, ports, pin order,
                             pins, outline and the grid layers above M7), under the
                             block's limits
+Scan chains                 the chains traced in the ECO netlist equal to the
+                            change's chain file, every clocked spare flip-flop on a
+                            chain and every idle one off, and the scan shift
+                            simulation through every chain (``make eco-scan-shift``)
 Flow timing                 setup and hold at SS and FF in both modes, with the
                             paths through every new net and into every spare
-                            flip-flop, for the record
+                            flip-flop and each endpoint's slack before the change,
+                            for the record
 ==========================  ========================================================
 
 The rehearsal (run eco-01) takes a change that is not released: the ring
