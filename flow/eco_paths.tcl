@@ -50,7 +50,7 @@ if {[info exists ::env(ECO_BEFORE)] && $::env(ECO_BEFORE)} {
   }
   close $output
   puts "ECO_BEFORE [llength $lines] endpoints mode $mode corner $corner -> $ends.before"
-  return
+  exit
 }
 
 file delete $report
