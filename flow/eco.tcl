@@ -244,6 +244,16 @@ foreach inst $spare_insts {
   }
 }
 
+# A pin may also be tied to the cluster's other tie net, as the function
+# fault of eco-check-faults does.
+foreach join $joins {
+  set net [lindex $join 1]
+  if {$net ni $eco_nets && [string match spare_*_lo_* [$net getName]] && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend relock $net
+  }
+}
+
 set moved 0
 foreach move $moves {
   lassign $move iterm target
