@@ -279,18 +279,29 @@ spare cells and the ECO stage (section Engineering changes).
        implements another function (run eco-01)
    * - 31
      - An ECO path of the original logic through a spare up to a pitch
-       away misses setup at SS, or a shorter one misses hold at FF.
+       away misses setup at SS, or a shorter one misses hold at FF. The
+       case occurred: one AO22x1 spare 11 um from the select it drives
+       took 59 registers of the band choice from +33.7 ps to -49.4 ps at
+       SS, while hold at FF gained.
      - serious
-     - The ECO layout is timed by the sign-off command at SS and FF in both
-       modes and routed with no violation before it is accepted.
-     - the command's timing, layout and decks groups on the ECO layout
-       (run eco-01)
+     - The ECO layout is timed by the flow and by the sign-off command at
+       SS and FF in both modes and routed with no violation before it is
+       accepted. A term that joins a path with less slack than one spare
+       gate costs (about 80 ps at SS with its wire) is mapped onto an early
+       input of the logic it joins, never onto the late one.
+     - the flow's ECO timing, slack before and after at every endpoint,
+       and the command's timing, layout and decks groups on the ECO
+       layouts (runs eco-01 and eco-02, where the miss stands)
    * - 32
      - A spare threshold chosen too slow cannot be changed after the base
        layers.
      - minor
-     - LVT gates and buffer, RVT flip-flop of the block's own kind.
-     - the ECO rehearsal's slack at SS (run eco-01)
+     - LVT gates and buffer, RVT flip-flop of the block's own kind. On the
+       near-critical path an RVT spare would have lost 25 ps more and an
+       SLVT one gained 15 ps, while the x2 drive gained 32 ps, so the
+       spares' drive limits before their threshold.
+     - the ECO rehearsal on the core clock, with the timer's what-if of
+       the spare's threshold and drive (run eco-02)
 
 2 Checked and found sound
 =========================

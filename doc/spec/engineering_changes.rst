@@ -138,7 +138,14 @@ Flow timing                 setup and hold at SS and FF in both modes, with the
                             for the record
 ==========================  ========================================================
 
-The rehearsal (run eco-01) takes a change that is not released: the ring
-acts on ``ring_update`` at its first edge only. It adds one register bit
-and a term in the update decode, on a spare flip-flop, a NOR2 and an
-inverter of one cluster 8 to 34 um from the logic they join.
+Two rehearsals take changes that are not released. In the first (runs
+eco-01 and eco-02) the ring acts on ``ring_update`` at its first edge
+only. It adds one register bit, linked into the ring's scan chain, and a
+term in the update decode, on a spare flip-flop, a NOR2 and an inverter of
+one cluster 8 to 34 um from the logic they join, on ``ring_clk``. The
+second (run eco-02) holds Cb and Cr to at most 8 ESAO bands. It adds a
+term to the hold select of the band choice, a ``clk`` path with 33.7 ps of
+setup slack at SS, on an AO22 11 um from the select and a NAND2. That
+path then missed setup at SS by 49.4 ps, most of it from the spare's x1
+drive. A term that must join a path with less slack than one spare gate
+costs is therefore mapped onto an early input of the logic it joins.
