@@ -6,7 +6,7 @@
 # step of the choice (16 bands) the best J(N) is kept for them. The change
 # is a rehearsal on the core clock and is not released. Its term joins the
 # hold select of best_total and best_level, which lies on a clk path with
-# 33 to 51 ps of setup slack at SS, so it shows what a spare gate a pitch
+# 34 to 57 ps of setup slack at SS, so it shows what a spare gate a pitch
 # away costs on a near-critical path.
 # The select becomes hold | (choice step 4 & component != 0). An AO22 takes
 # the old select on both A pins, and on its B pins the step 4 decode that
