@@ -33,6 +33,7 @@ ECO_CHAINS       = $(ECO_DIR)/scan_chains.txt
 
 ECO_SIGNOFF_CONFIG ?= $(if $(filter 1200,$(GRADE)),signoff/tamega_alf_1200_eco.toml,signoff/tamega_alf_eco.toml)
 ECO_SIGNOFF_OUT    ?= build/signoff/eco_$(ECO_NAME)$(if $(filter 1200,$(GRADE)),_1200)
+ECO_SIGNOFF_GROUPS ?= timing,layout,decks,frozen
 
 eco_given = @test -n "$(ECO)" -a -f "$(ECO_DESCRIPTION)" || (echo "eco: give ECO=eco/NAME with an eco.toml"; exit 1)
 
@@ -165,7 +166,7 @@ eco-scan-shift: $(ECO_CHAINS)
 # The sign-off command's timing, layout and decks on the change, with its
 # frozen check against the start. It needs about 30 GB.
 eco-signoff: eco $(SIGNOFF_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_NAME) -D start=$(ECO_START_DEF) --only timing,layout,decks,frozen \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_NAME) -D start=$(ECO_START_DEF) --only $(ECO_SIGNOFF_GROUPS) \
 	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
 
 # ----------------------------------------------------------------------------
