@@ -33,3 +33,4 @@ hold-01,"rtl L=18, second hold repair on the final global routes, 1.2 GHz grade 
 tree-01,"rtl L=18, planned clock tree without spares, 4 threads (1.125 GHz / 1.2 GHz)",5_4_fill (flow extraction),15.6 / 8.8,0.0,4.1 / 8.0,-,0,- / -,69847 / 70427,-
 eco-01,"rehearsal ring_update_edge on the first layout with spares (1.125 GHz)",ECO layout; sign-off timing layout decks frozen PASS (PARTIAL),25.2,0.0,6.1,-,0,11170.8,72079,-
 signoff-12,"rtl L=18, release commit ef48f33, clean checkout (1.125 GHz / 1.2 GHz)",release sign-off PASS for both grades; every own script passes,25.3 / 25.4,0.0,8.5 / 7.7,0,0,11112.1 / 11151.3,71078 / 71511,57.08 / 57.20
+eco-02,"rehearsal esao_chroma_bands on release 1.3 (1.125 GHz); ring_update_edge with its scan link on both grades",ECO layout; sign-off timing layout decks frozen FAIL (slack -34.6 ps at SS; power and IR on the failing workload),-49.4,-2195.5,8.5,-,0,11112.1,71078,-
