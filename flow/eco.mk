@@ -15,10 +15,11 @@ ECO_DIR          = $(BUILD)/eco/$(ECO_NAME)$(if $(ECO_FAULT),_fault_$(ECO_FAULT)
 ECO_DESCRIPTION  = $(firstword $(wildcard $(ECO)/eco_$(GRADE).toml) $(ECO)/eco.toml)
 ECO_PATCH        = $(ECO)/rtl.patch
 
-# The start: the grade's final database, DEF and GDS
-ECO_START_ODB   ?= $(FINAL_ODB)
-ECO_START_DEF   ?= $(FINAL_DEF)
-ECO_START_GDS   ?= $(FINAL_GDS)
+# The start: the grade's final database, DEF, GDS and scan chain file
+ECO_START_ODB    ?= $(FINAL_ODB)
+ECO_START_DEF    ?= $(FINAL_DEF)
+ECO_START_GDS    ?= $(FINAL_GDS)
+ECO_START_CHAINS ?= $(SCAN_CHAIN_FILE)
 
 ECO_PLAN         = $(ECO_DIR)/plan.tcl
 ECO_ODB          = $(ECO_DIR)/$(DESIGN_TOP).odb
@@ -28,9 +29,11 @@ ECO_GDS          = $(ECO_DIR)/$(DESIGN_TOP).gds
 ECO_RTL_DIR      = $(ECO_DIR)/source
 ECO_SOURCES      = $(addprefix $(ECO_RTL_DIR)/,$(DESIGN_SOURCES))
 ECO_REPORTS      = $(ECO_DIR)/reports
+ECO_CHAINS       = $(ECO_DIR)/scan_chains.txt
 
 ECO_SIGNOFF_CONFIG ?= $(if $(filter 1200,$(GRADE)),signoff/tamega_alf_1200_eco.toml,signoff/tamega_alf_eco.toml)
 ECO_SIGNOFF_OUT    ?= build/signoff/eco_$(ECO_NAME)$(if $(filter 1200,$(GRADE)),_1200)
+ECO_SIGNOFF_GROUPS ?= timing,layout,decks,frozen
 
 eco_given = @test -n "$(ECO)" -a -f "$(ECO_DESCRIPTION)" || (echo "eco: give ECO=eco/NAME with an eco.toml"; exit 1)
 
@@ -70,6 +73,8 @@ eco-views: eco-layout
 	  VIEWS_DIR=$(ECO_DIR)/views VIEWS_LOG_DIR=$(ECO_DIR)/views_logs \
 	  FINAL_ODB=$(ECO_ODB) FINAL_DEF=$(ECO_DEF) FINAL_V=$(ECO_V) FINAL_GDS=$(ECO_GDS) views
 
+eco-netlist: $(ECO_V)
+
 eco: eco-layout eco-views
 	$(eco_given)
 	@echo "eco: $(ECO_NAME) written to $(ECO_DIR)"
@@ -78,12 +83,14 @@ eco: eco-layout eco-views
 # Timing at SS and FF in both modes, start and change
 # ----------------------------------------------------------------------------
 
-# The worst figures of start and change, then the worst paths through every
-# new net and into every spare flip-flop taken
+# The worst figures of start and change, the worst paths through every new
+# net and into every spare flip-flop taken, and every endpoint reached
+# through a new net with its slack on the start (reports/endpoints.txt); the
+# worst of those for each net, check, mode and corner close timing.txt.
 
 eco-timing: $(ECO_ODB) flow/eco_paths.tcl flow/report_stage.tcl
 	@mkdir -p $(ECO_REPORTS)
-	@rm -f $(ECO_REPORTS)/timing.txt
+	@rm -f $(ECO_REPORTS)/timing.txt $(ECO_REPORTS)/endpoints.txt
 	for layout in start=$(ECO_START_ODB) eco=$(ECO_ODB); do \
 	  for mode in func=$(SDC_FUNC) shift=$(SDC_SHIFT); do \
 	    for corner in slow fast; do \
@@ -102,8 +109,15 @@ eco-timing: $(ECO_ODB) flow/eco_paths.tcl flow/report_stage.tcl
 	      SDC_FILE=$${mode#*=} taskset -c $(PIN_CPUS) $(PNR) flow/eco_paths.tcl > $$log 2>&1 \
 	      || { tail -20 $$log; exit 1; }; \
 	    grep -h "^ECO_PATH" $$log >> $(ECO_REPORTS)/timing.txt; \
+	    ECO_BEFORE=1 ECO_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_PLAN) ECO_MODE=$${mode%%=*} STAGE_INPUT=$(ECO_START_ODB) \
+	      CORNERS=$$corner SDC_FILE=$${mode#*=} taskset -c $(PIN_CPUS) $(PNR) flow/eco_paths.tcl > $${log%.log}_before.log 2>&1 \
+	      || { tail -20 $${log%.log}_before.log; exit 1; }; \
+	    awk -v mode=$${mode%%=*} -v corner=$$corner \
+	      '{ print "ECO_ENDPOINT", $$1, "mode", mode, "corner", corner, $$2, $$3, "slack_ps", $$4, "before_ps", $$5 }' \
+	      $(ECO_REPORTS)/endpoints_$${mode%%=*}_$$corner.txt.before >> $(ECO_REPORTS)/endpoints.txt; \
 	  done; \
 	done
+	sort -k 10,10g $(ECO_REPORTS)/endpoints.txt | awk '!seen[$$2 " " $$4 " " $$6 " " $$7]++' >> $(ECO_REPORTS)/timing.txt
 	cat $(ECO_REPORTS)/timing.txt
 
 # ----------------------------------------------------------------------------
@@ -132,10 +146,27 @@ eco-equivalence: $(ECO_V)
 	$(eco_rtl)
 	$(eco_equivalence)
 
+# ----------------------------------------------------------------------------
+# Scan chains of the change
+# ----------------------------------------------------------------------------
+
+# The start's chain file with every spare flip-flop of a [[chain]] entry
+# placed ahead of the register it now feeds, then the block's scan shift
+# script on the change's netlist and that file. The chain file is not
+# made again from the layout, because no stage after the change restitches.
+$(ECO_CHAINS): $(ECO_DESCRIPTION) $(ECO_V) flow/scripts/eco_chains.py
+	@test -f $(ECO_START_CHAINS) || (echo "FAIL no start chain file $(ECO_START_CHAINS)"; exit 1)
+	python3 flow/scripts/eco_chains.py $(if $(ECO_FAULT),--fault $(ECO_FAULT)) --chains $(ECO_START_CHAINS) \
+	  --out $@ $(ECO_DESCRIPTION)
+
+eco-scan-shift: $(ECO_CHAINS)
+	$(MAKE) --no-print-directory -o $(ECO_V) ECO= FINAL_V=$(ECO_V) SCAN_CHAIN_FILE=$(ECO_CHAINS) \
+	  CHECKS_DIR=$(ECO_DIR)/checks scan-shift
+
 # The sign-off command's timing, layout and decks on the change, with its
 # frozen check against the start. It needs about 30 GB.
 eco-signoff: eco $(SIGNOFF_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_NAME) -D start=$(ECO_START_DEF) --only timing,layout,decks,frozen \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO_NAME) -D start=$(ECO_START_DEF) --only $(ECO_SIGNOFF_GROUPS) \
 	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
 
 # ----------------------------------------------------------------------------
@@ -161,5 +192,33 @@ eco-check-faults:
 	  if grep -q "^EQCHECK exit 1:" $(BUILD)/eco/$(ECO_NAME)_fault_function/check.log; then \
 	    echo "FAULT function: equivalence check failed as it must"; \
 	  else echo "FAULT function: equivalence check did not find the fault"; exit 1; fi
+	@if grep -q '^\[\[chain\]\]' $(ECO_DESCRIPTION); then $(MAKE) --no-print-directory eco-scan-faults; \
+	  else echo "FAULT order, unlinked: $(ECO_DESCRIPTION) adds no register, so no scan link to break"; fi
 
-.PHONY: eco eco-layout eco-views eco-timing eco-base-layers eco-equivalence eco-signoff eco-check-faults
+# Two scan faults: the change's netlist against a chain file with the spare
+# one place late (order), and a layout of the change without its chain links
+# against the start's chain file (unlinked). The scan chain check must fail
+# both.
+ECO_ORDER_DIR    = $(BUILD)/eco/$(ECO_NAME)_fault_order
+ECO_UNLINKED_DIR = $(BUILD)/eco/$(ECO_NAME)_fault_unlinked
+
+eco-scan-faults: $(ECO_V)
+	@mkdir -p $(ECO_ORDER_DIR)
+	@python3 flow/scripts/eco_chains.py --fault order --chains $(ECO_START_CHAINS) \
+	  --out $(ECO_ORDER_DIR)/scan_chains.txt $(ECO_DESCRIPTION) > $(ECO_ORDER_DIR)/check.log 2>&1; \
+	  python3 flow/checks/scan_chains.py --netlist $(ECO_V) --chains $(ECO_ORDER_DIR)/scan_chains.txt \
+	    --expect $(ECO_ORDER_DIR)/scan_expect.txt >> $(ECO_ORDER_DIR)/check.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(ECO_ORDER_DIR)/check.log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q "differ from position" $(ECO_ORDER_DIR)/check.log; then \
+	    echo "FAULT order: scan chain check failed as it must"; \
+	  else echo "FAULT order: scan chain check did not fail"; exit 1; fi
+	$(MAKE) --no-print-directory eco-netlist ECO_FAULT=unlinked
+	@python3 flow/checks/scan_chains.py --netlist $(ECO_UNLINKED_DIR)/$(DESIGN_TOP).v --chains $(ECO_START_CHAINS) \
+	  --expect $(ECO_UNLINKED_DIR)/scan_expect.txt > $(ECO_UNLINKED_DIR)/check.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(ECO_UNLINKED_DIR)/check.log | head -3; \
+	  if [ $$status -ne 0 ] && grep -q "is clocked but on no chain" $(ECO_UNLINKED_DIR)/check.log; then \
+	    echo "FAULT unlinked: scan chain check failed as it must"; \
+	  else echo "FAULT unlinked: scan chain check did not fail"; exit 1; fi
+
+.PHONY: eco eco-layout eco-netlist eco-views eco-timing eco-base-layers eco-equivalence eco-scan-shift eco-signoff \
+        eco-check-faults eco-scan-faults

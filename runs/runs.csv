@@ -35,3 +35,4 @@ eco-01,"rehearsal ring_update_edge on the first layout with spares (1.125 GHz)",
 signoff-12,"rtl L=18, release commit ef48f33, clean checkout (1.125 GHz / 1.2 GHz)",release sign-off PASS for both grades; every own script passes,25.3 / 25.4,0.0,8.5 / 7.7,0,0,11112.1 / 11151.3,71078 / 71511,57.08 / 57.20
 compact-01 A,"rtl L=18, the block's netlist in the derivative's outline with the block's floorplan rules",5_1_global_route (estimate),-10.3,-21.5,8.0,0,not routed,10920.0,-,68.08
 compact-01 B,"rtl L=18, the block's netlist in the derivative's outline, derivative floorplan (commit c0a18dc)",5_1_global_route (estimate); routed with 0 violations,17.7,0.0,8.3,0,0,10941.9,-,68.16
+eco-02,"rehearsal esao_chroma_bands on release 1.3 (1.125 GHz); ring_update_edge with its scan link on both grades",ECO layout; sign-off timing layout decks frozen FAIL (slack -34.6 ps at SS; power and IR on the failing workload),-49.4,-2195.5,8.5,-,0,11112.1,71078,-
