@@ -25,8 +25,9 @@ File                   Content
 =====================  ==================================================
 ``eco.toml``           the description: new nets, cuts, spares taken and
                        their connections
-``eco_1200.toml``      optional, a description for the 1.2 GHz grade where
-                       it takes other spares than the block
+``eco_1200.toml``,     optional, a description for the 1.2 GHz grade or
+``eco_compact.toml``   the compact derivative where it takes other spares
+                       or pins than the block
 ``rtl.patch``          the RTL change, applied with ``patch -p1`` to a copy
                        of ``rtl/`` in the build folder, never to ``rtl/``
 =====================  ==================================================
@@ -86,9 +87,9 @@ be on no chain. One whose clock reaches a clock port must be on its chain.
 Flow
 ====
 
-The targets below take ``ECO=eco/NAME`` and ``GRADE=1125`` (default) or
-``GRADE=1200``, and write into ``build/flow/eco/NAME`` or
-``build/1200/flow/eco/NAME``.
+The targets below take ``ECO=eco/NAME`` and ``GRADE=1125`` (default),
+``GRADE=1200`` or ``GRADE=compact``, and write into ``build/flow/eco/NAME``,
+``build/1200/flow/eco/NAME`` or ``build/compact/flow/eco/NAME``.
 
 ========================  ================================================================
 Target                    Work

@@ -2,11 +2,12 @@
 # eco.mk  Metal-only ECOs on the final database and their checks
 # ============================================================================
 
-# make eco ECO=eco/NAME [GRADE=1200] takes the grade's final database,
-# applies eco/NAME/eco.toml (eco_GRADE.toml where a grade needs its own
-# spares) on spare cells, routes the touched nets again and writes the
-# database, DEF, GDS, netlist and views into $(BUILD)/eco/NAME. The RTL and
-# the scripts of the frozen design stay as they are.
+# make eco ECO=eco/NAME [GRADE=1200|compact] takes the configuration's
+# final database, applies eco/NAME/eco.toml (eco_GRADE.toml where a
+# configuration needs its own spares) on spare cells, routes the touched
+# nets again and writes the database, DEF, GDS, netlist and views into
+# $(BUILD)/eco/NAME. The RTL and the scripts of the frozen design stay as
+# they are.
 
 ECO             ?=
 ECO_FAULT       ?=
@@ -31,8 +32,8 @@ ECO_SOURCES      = $(addprefix $(ECO_RTL_DIR)/,$(DESIGN_SOURCES))
 ECO_REPORTS      = $(ECO_DIR)/reports
 ECO_CHAINS       = $(ECO_DIR)/scan_chains.txt
 
-ECO_SIGNOFF_CONFIG ?= $(if $(filter 1200,$(GRADE)),signoff/tamega_alf_1200_eco.toml,signoff/tamega_alf_eco.toml)
-ECO_SIGNOFF_OUT    ?= build/signoff/eco_$(ECO_NAME)$(if $(filter 1200,$(GRADE)),_1200)
+ECO_SIGNOFF_CONFIG ?= signoff/tamega_alf$(if $(filter 1125,$(GRADE)),,_$(GRADE))_eco.toml
+ECO_SIGNOFF_OUT    ?= build/signoff/eco_$(ECO_NAME)$(if $(filter 1125,$(GRADE)),,_$(GRADE))
 ECO_SIGNOFF_GROUPS ?= timing,layout,decks,frozen
 
 eco_given = @test -n "$(ECO)" -a -f "$(ECO_DESCRIPTION)" || (echo "eco: give ECO=eco/NAME with an eco.toml"; exit 1)

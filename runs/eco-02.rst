@@ -273,3 +273,32 @@ timing (``-nospecify``); the scan link's timing rests on the flow's shift
 mode runs. The sign-off command was not run on ``ring_update_edge`` with
 its chain link, and ``esao_chroma_bands`` was not taken to the 1.2 GHz
 grade.
+
+9 The compact derivative
+========================
+
+The ECO stage took the compact derivative's final database too (the layout
+of signoff-13 and of the release run of 1.4, byte for byte) with
+``eco/ring_update_edge/eco_compact.toml``. In the derivative the port
+register sits 9.7 um from ``spare_064_ff``, and its scan link runs through
+two repair inverters (``rebuffer5457`` and ``rebuffer5458``) to the ring
+reset's first synchronizer stage. The first description kept that stage's
+scan input out of the cut, which the stage refused (the pin is not a sink
+of the port register), and the description now keeps the first inverter's
+input instead, with the spare flip-flop linked between the second inverter
+and the stage.
+
+==================================  ======  ==============================================
+Check                               Result  Figure
+==================================  ======  ==============================================
+Base layers                         PASS    16 base layers equal, 338,509 cells, none
+                                            added, removed, resized or moved; M2 to M7
+                                            and V1 to V6 changed
+Equivalence                         PASS    exit 0, equivalent (scan_en held at 0)
+Scan chains and scan shift          PASS    chain 15 from 248 to 249 bits, parity 1;
+                                            33,656 bits compared over 3,001 cycles
+==================================  ======  ==============================================
+
+The derivative's ECO layout was not timed by the flow or the sign-off
+command (``signoff/tamega_alf_compact_eco.toml`` is in place and was not
+run), and the fault targets were not rerun on it.
