@@ -10,66 +10,72 @@ filter and band counts by rate and distortion, and sends the parameters on a
 correlation lanes, about 62,000 cells and seven SRAM macros. A speed grade
 of the same block closes at 1.2 GHz (833 ps) in the same outline, with the
 same RTL, ports, pin order and macros; it carries 400 Msamples/s, 7% above
-a 2160p30 4:2:0 program.
+a 2160p30 4:2:0 program. A compact derivative of the 1.125 GHz block lays
+out the same netlist in a 65% outline (die 26,757 um2, 17% less than the
+block's 32,202 um2), with its own floorplan, pin positions and views.
 
-This is release 1.3: both grades ready for metal-only engineering changes.
-Each layout holds 84 clusters of spare cells (1,176 cells, 1.3% of the
-standard-cell area), and `make eco` puts a netlist change onto a routed
-database with spare cells, metal and vias alone, with its own checks. The
-clock tree is planned (section Clock tree of the specification), which
-clocks every SRAM within 10 ps of its registers. The function, ports,
-outline, pin order and macro placement are those of release 1.2.
+This is release 1.4: the compact derivative joins the two grades, signed
+off with the same targets in its own outline and floorplan (specification,
+section Compact derivative). The block and the grade are the layouts of
+release 1.3, rebuilt byte for byte. Every layout holds spare cells, and
+`make eco` puts a netlist change onto a routed database with spare cells,
+metal and vias alone; a register that a change adds now joins its scan
+chain by metal.
 
-![Routed layout of the 1.125 GHz block, run signoff-12](runs/signoff-12.png)
+![Routed layout of the compact derivative, run signoff-14](runs/signoff-14-compact.png)
 
-![Routed layout of the 1.2 GHz grade, run signoff-12](runs/signoff-12-1200.png)
+The routed layouts of the block and the grade are `runs/signoff-12.png` and
+`runs/signoff-12-1200.png` (unchanged in 1.4).
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-figures of both grades from the release run of 1.3, signoff-12: `make
-signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ef48f33`
-with an empty build folder, 125 minutes on 15 cores. The sign-off command's
-whole run with the release bars gave SIGNOFF PASS for `tamega_alf` and
-`tamega_alf_1200` (30 checks each, record 17 of 17), both frozen checks
-passed (25 of 25), and every own script passed at both grades. The leakage
-before recovery comes from `make leakage-before` on the same layouts
-(recorded with signoff-12). The commits after `ef48f33` change only the
-rehearsal's ECO descriptions, documents and run records. SRAM timing and
-power rest on typical-only views and are estimates, and the IR drop rests
-on assumed feed points.
+figures of the three configurations from the release run of 1.4,
+signoff-14: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit `934ebe0` with an empty build folder, RELEASE_MINUTES minutes on 15
+cores. The sign-off command's whole run with the release bars gave SIGNOFF
+PASS for `tamega_alf`, `tamega_alf_1200` and `tamega_alf_compact`, each
+frozen check passed, and every own script passed in each configuration.
+The record check compared each configuration with the figures that its
+own layout recorded before (run signoff-13). The leakage before recovery
+comes from `make leakage-before` on the same layouts (signoff-12 for the
+block and the grade, signoff-13 for the derivative). The commits after
+`934ebe0` change the ECO stage, the CI lanes, documents and run records,
+not the layouts. SRAM timing and power rest on typical-only views and are
+estimates, and the IR drop rests on assumed feed points.
 
-| Target | Goal | 1.125 GHz | 1.2 GHz | State |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +25.3 ps (func), +6,604 ps (shift) | setup slack +25.4 ps (func), +6,665 ps (shift) | met |
-| Hold, also at FF | no violation | +8.5 ps at FF, +25.1 ps at SS | +7.7 ps at FF, +24.3 ps at SS | met |
-| Ring clock | 200 MHz, asynchronous | 5 ns, crossings check passed | the same | met |
-| Setup and hold uncertainty | 27 ps and 10 ps | in the constraints, checked by the sdc check | the same | met |
-| Port budgets | 360 ps in, 400 ps out, 2.5 ns ring | in the constraints, checked by the sdc check | the same, in absolute time | met |
-| Modes | functional, scan shift at 100 MHz | both timed; 16 chains, 14,375 scan flip-flops, shift simulated | the same | met |
-| Utilization at RTL freeze | 54% | 54.42% at the floorplan, 54.86% with the spares (56.63% and 57.08% routed) | 54.54% at the floorplan (56.76% and 57.20% routed) | met |
-| Outline | 3:2, long side north; die at most 32,202 um2 | core 217.08 x 144.72 um, die 219.24 x 146.88 um (32,202 um2) | the same | met |
-| Pin order and macro placement | as released | unchanged; abstract equal to release 1.2's | the same | met |
-| SLVT share | at most 35% | 4.8% | 6.6% | met |
-| RVT share | at least 30% | 77.9% | 75.1% | met |
-| Static IR drop | at most 3% per rail | 1.39% (estimate) | 1.42% (estimate) | met |
-| Clock path slew | 60 ps (specification) | 46.8 ps at SS | 47.1 ps at SS | met |
-| Throughput | at most 3000 cycles per 1000 samples | 3000 | 3000 | met, no margin |
-| Result latency | at most 100,000 cycles | 46,224 at most over the bench runs (27,908 in the workload run) | the same | met |
-| Power at TT, workload | at most 40.0 mW; 41.5 mW for the grade | 37.40 mW (37.55 in release 1.2) | 38.35 mW (38.78 in release 1.2) | met |
-| Standard cells' power | release 1.1's 16.17 mW plus the SRAM gates and spares (1.125 GHz) | 16.34 mW | 17.05 mW (17.48 in release 1.2) | open at 1.125 GHz (16.18 mW aimed, below); met at 1.2 GHz |
-| Leakage at TT | recorded before and after Vt recovery | 0.988 mW before, 0.966 mW after | 1.006 mW before, 0.982 mW after | met |
-| Spare cells | 1% to 2% of the standard-cell area, every register within a stated reach | 84 clusters, 1.27%; every register within 22.5 um of a spare flip-flop and 19.4 um of a spare gate (bound 25 um) | 84 clusters, 1.27%; 22.1 and 19.3 um | met |
-| Cells | about 50,000 (estimate) | 62,639 synthesized, 71,078 placed at L = 18 | 63,084 synthesized, 71,511 placed | planned size corrected to about 62,000 |
-| Coverage | 90% of lines and branches | 99.72% and 99.46% | the same | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | the same | met |
+| Target | Goal | 1.125 GHz block | 1.2 GHz grade | Compact derivative | State |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +25.3 ps (func), +6,604 ps (shift) | +25.4 ps, +6,665 ps | +29.6 ps, +6,638 ps | met |
+| Hold, also at FF | no violation | +8.5 ps at FF, +25.1 ps at SS | +7.7 ps, +24.3 ps | +6.9 ps, +22.6 ps | met |
+| Ring clock | 200 MHz, asynchronous | 5 ns, crossings check passed | the same | the same | met |
+| Setup and hold uncertainty | 27 ps and 10 ps | in the constraints, checked by the sdc check | the same | the same | met |
+| Port budgets | 360 ps in, 400 ps out, 2.5 ns ring | in the constraints, checked by the sdc check | the same, in absolute time | the same | met |
+| Modes | functional, scan shift at 100 MHz | both timed; 16 chains, 14,375 scan flip-flops, shift simulated | the same | the same | met |
+| Utilization | 54% at RTL freeze; 65% at the floorplan for the derivative | 54.42% at the floorplan, 54.86% with the spares (56.63% and 57.08% routed) | 54.54% (56.76% and 57.20% routed) | 65.61%, 66.02% with the spares (67.74% and 68.16% routed) | met |
+| Outline | 3:2, long side north; die at most 32,202 um2 (26,800 um2 for the derivative) | core 217.08 x 144.72 um, die 219.24 x 146.88 um (32,202 um2) | the same | core 197.64 x 131.76 um, die 199.80 x 133.92 um (26,757 um2) | met |
+| Pin order and macro placement | as released; the derivative's own positions | unchanged; abstract equal to release 1.2's | the same | the same order, sides and layers; own spans and macro places | met |
+| SLVT share | at most 35% | 4.8% | 6.6% | 5.7% | met |
+| RVT share | at least 30% | 77.9% | 75.1% | 76.2% | met |
+| Static IR drop | at most 3% per rail | 1.39% (estimate) | 1.42% (estimate) | 1.45% (estimate) | met |
+| Clock path slew | 60 ps (specification) | 46.8 ps at SS | 47.1 ps at SS | 49.1 ps at SS | met |
+| SRAM clocks | each within 10 ps of its registers at SS | -2.7 to +8.0 ps | +0.5 to +6.2 ps | -5.9 to +1.6 ps | met |
+| Throughput | at most 3000 cycles per 1000 samples | 3000 | 3000 | 3000 | met, no margin |
+| Result latency | at most 100,000 cycles | 46,224 at most over the bench runs (27,908 in the workload run) | the same | the same | met |
+| Power at TT, workload | at most 40.0 mW; 41.5 mW for the grade | 37.40 mW | 38.35 mW | 37.58 mW | met |
+| Standard cells' power | release 1.1's 16.17 mW plus the SRAM gates and spares (1.125 GHz) | 16.34 mW | 17.05 mW | 16.51 mW | open at 1.125 GHz (16.18 mW aimed, below) |
+| Leakage at TT | recorded before and after Vt recovery | 0.988 mW before, 0.966 mW after | 1.006 mW before, 0.982 mW after | 0.985 mW before, 0.971 mW after | met |
+| Spare cells | 1% to 2% of the standard-cell area, every register within a stated reach | 84 clusters, 1.27%; every register within 22.5 um of a spare flip-flop and 19.4 um of a spare gate (bound 25 um) | 84 clusters, 1.27%; 22.1 and 19.3 um | 65 clusters, 0.99%; 22.6 and 18.9 um | reach met; the derivative's share 0.01 points under 1% (below) |
+| Cells | about 50,000 (estimate) | 62,639 synthesized, 71,078 placed at L = 18 | 63,084 synthesized, 71,511 placed | the block's netlist, 70,778 placed | planned size corrected to about 62,000 |
+| Coverage | 90% of lines and branches | 99.72% and 99.46% | the same | the same | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | the same | the same | met |
 
 The power at TT holds 16.5 mW that the specification's limits add for the
 seven SRAMs (the requirements' 3 mW and 1.5 mW, assumed for the IR
-analysis), on top of the SRAMs' own views (4.56 mW at 1.125 GHz and 4.80
-mW at 1.2 GHz). The block is flat and has one level, so flat timing across
-a hierarchy does not apply: the sign-off command times the whole layout at
-once.
+analysis), on top of the SRAMs' own views (4.56 mW at 1.125 GHz, 4.80 mW
+at 1.2 GHz and 4.57 mW in the derivative). The block is flat and has one
+level, so flat timing across a hierarchy does not apply: the sign-off
+command times the whole layout at once.
 
 ## Closed and open
 
@@ -82,38 +88,52 @@ the spare clusters placed before global placement, a planned clock tree
 that clocks each SRAM with its registers, the scan chains restitched along
 the tree's leaves, hold repaired again on the final global routes, and
 leakage recovery by threshold swaps on the routed database; the metal-only
-ECO stage with its base-layer and equivalence checks; the hand-off views
-and the integration notes; the sign-off command's release run, SIGNOFF
-PASS, and the leakage stage's frozen check for both grades (signoff-12),
-with every own script passing.
+ECO stage with its base-layer, equivalence and scan checks; the hand-off
+views and the integration notes; the sign-off command's release run, SIGNOFF
+PASS, and the leakage stage's frozen check for all three configurations
+(signoff-14), with every own script passing.
+
+The compact derivative (specification, section Compact derivative;
+integration notes): the block's netlist in a 197.64 x 131.76 um core at
+65.2% by the specification's measure, die 26,757 um2. Its floorplan was
+judged at placement and global route against the block's before any
+detailed route (run compact-01): with the block's rules scaled, the
+tightest global-route spot stood over the east line buffer under the
+sample bus's last pins, and three endpoints failed on the estimate; with
+the buffer between the two buses and no pin over it, none failed and the
+layout routed with no violation. It signed off on its first whole run
+(signoff-13) and again with the release bars (signoff-14).
 
 Engineering changes (specification, section Engineering changes; integration
-notes): 84 spare clusters in each layout, kept out of repair, threshold
-swaps, the tree, the chains and fill (`make spares`); `make eco
-ECO=eco/NAME` with `eco-base-layers`, `eco-equivalence`, `eco-timing`,
-`eco-signoff` and `eco-check-faults`. The rehearsal `eco/ring_update_edge`
-(an added register bit and an added term in the ring's update decode, never
-applied to `rtl/`) was taken through every step (run eco-01): on the first
-layout with spares, the sign-off command's timing, layout, decks and frozen
-groups passed (PARTIAL by design); on both grades' release layouts, the
-base layers are unchanged, the ECO netlist is proved equal to the patched
-RTL, and the flow's timing holds.
+notes; runs eco-01 and eco-02): `make eco ECO=eco/NAME [GRADE=1200|compact]`
+with `eco-base-layers`, `eco-equivalence`, `eco-timing`, `eco-scan-shift`,
+`eco-signoff` and `eco-check-faults`. A register that a change adds joins
+its scan chain by metal (`[[chain]]`), and `make eco-scan-shift` runs the
+scan shift simulation on the change's netlist. The rehearsal
+`eco/ring_update_edge` (an added register bit and an added term in the
+ring's update decode) links its spare flip-flop into chain 15: scan shift,
+base layers and equivalence pass on both grades and on the derivative
+(eco-02). The second rehearsal,
+`eco/esao_chroma_bands` (Cb and Cr held to at most 8 ESAO bands, an added
+term in the band choice's hold select), lies on `clk` paths with 33.7 to
+56.6 ps of setup slack at SS: through an AO22x1 spare 11 um away they miss
+by 49.4 ps in the flow and 34.6 ps by the command (verdict FAIL), a miss
+that stays in the record. Neither rehearsal is applied to `rtl/` or to a
+released layout.
 
-Findings of the review of release 1.2, each closed:
+Findings of the review of release 1.3:
 
-- The timing model check of the 1.125 GHz block failed at SS: the model
-  writer times the inputs with every output at its model pin's largest
-  load, and two inputs reach gates that also read an output. The check now
-  times the inputs at that load, and every setup arc of both grades lies
-  within -0.24 to +0.52 ps (run liberty-02; the check passes at every
-  corner in signoff-12). The views stay as the writer writes them.
-- The clock tree's growth in release 1.2 came from a 30 ps skew bound below
-  the builder's own reserve (run tree-01). The tree is now planned
-  (specification, section Clock tree): leaves of up to 32 pins within 50 um, no skew bound below the builder's reserve, and each SRAM's gate balanced with the tree and trimmed by threshold flavour, which clocks every SRAM within 10 ps of its registers at SS at both grades (22 to 50 ps after them in release 1.2) and takes the tree to 933 and 876 buffers.
-- `make signoff` names each grade with what failed in it, in its own words.
-- The grade's hold at FF ended under the flow's 8 ps margin because the
-  global route after repair moved clock arrivals; hold is now repaired
-  again on the final routes (run hold-01).
+- `runs/signoff.csv` held release 1.2's figures. Each configuration's
+  layout now has its own recorded figures (`--record`, signoff-13), and the
+  release run compared with them. The command refuses `--record` in a
+  release run, so the records come from runs of their own on the layouts
+  that the release rebuilds byte for byte.
+- The README's list of required tools now gives the tool of each part of
+  the project (below), with the names and versions in `tools/README.rst`.
+- Review rows 31 and 32 now rest on the core-clock rehearsal (eco-02): a
+  spare gate on the late input of a path with under about 80 ps of slack
+  misses setup at SS, and the spares' x1 drive limits before their
+  threshold (an SLVT spare would have gained 15 ps, an x2 drive 32 ps).
 
 Releases, each named by the commit that its release run built:
 
@@ -123,9 +143,11 @@ Releases, each named by the commit that its release run built:
 - 1.2: `d3859cb` (signoff-11), both grades with the SRAM clock gates.
 - 1.3: `ef48f33` (signoff-12), both grades with spare cells, the ECO stage
   and the planned clock tree.
+- 1.4: `934ebe0` (signoff-14), the two grades of 1.3 and the compact
+  derivative.
 
 Open, and listed in the run records, the specification or `signoff/pending`
-(row `cell-power`):
+(rows `cell-power` and `compact-spare-share`):
 
 - The standard cells' power at 1.125 GHz is 16.34 mW, 0.16 mW over
   release 1.1's 16.17 mW with the SRAM gates (0.009 mW) and the spares
@@ -136,17 +158,20 @@ Open, and listed in the run records, the specification or `signoff/pending`
   (power-01), the tree plan (tree-01) and the release layout (signoff-12);
   the tree still moves by about 0.1 mW with the placement. At 1.2 GHz the
   standard cells fell from 17.48 to 17.05 mW.
-- Two aims of the tree plan are missed: the 1.125 GHz block's mean
-  insertion is 328 ps in the flow against 319 ps, and the grade's skew at
-  the flip-flops 33.7 ps against 30 ps (33.3 ps by the command). No check
-  bounds either, and the command's clock and slack checks pass.
-- The grade's hold at FF is +7.7 ps by the command (+8.0 ps in the flow's
-  extraction), still under the flow's 8 ps repair margin, though met.
+- The derivative's 65 spare clusters are 0.99% of its standard-cell area,
+  under the 1% floor of the goal, while every register is within the
+  reach. Its grid keeps the block's nominal pitch, and the large macros
+  cover a quarter of its core, where grid points take no cluster. A finer
+  pitch (about 16 by 14 um, some 80 clusters) was not tried.
+- Two aims of the tree plan are missed: the mean insertion at SS is 328 ps
+  (block) and 331.9 ps (derivative) in the flow against 319 ps, and the
+  skew at the flip-flops is 33.7 ps (grade) and 32.4 ps (derivative)
+  against 30 ps (33.3 and 29.9 ps by the command). No check bounds either,
+  and the command's clock and slack checks pass.
+- Hold at FF is +7.7 ps in the grade and +6.9 ps in the derivative by the
+  command, under the flow's 8 ps repair margin, though met.
 - The throughput goal is met exactly (3000 cycles per 1000 samples), with
-  no margin, at both grades.
-- The main figures in `runs/signoff.csv` are those of signoff-10 (release
-  1.2); the release run compared signoff-12's figures with them, within
-  2%, and no run with `--record` was made on the release 1.3 layouts.
+  no margin, in every configuration.
 - The leakage stage judges only the worst slack of each mode and corner,
   with a 7 ps guard for its extraction, measured on release 1.2's layouts
   (`make extraction-guard`), not again on these.
@@ -154,67 +179,73 @@ Open, and listed in the run records, the specification or `signoff/pending`
   verification section of the specification argues is equivalent.
 - The sign-off command's rtl check rests 701 of its 43,977 compare
   points at 1.125 GHz (lane partial product bits) on random simulation. The
-  final netlist of each grade is also proved equal to the RTL by the
-  project's equivalence run (`make final-equivalence`), with scan held off.
-  That run found a changed output inverter, but for one gate changed deep
-  in a lane it ended with no answer at its one-hour budget (which fails the
-  target).
-- The rehearsal's register is not on a scan chain (its scan input and
-  enable stay tied), and the scan, four-state and testbench runs were not
-  made on the ECO netlist or the patched RTL. The command's function and
-  logic groups were not run on the ECO layouts, and its timing, layout and
-  decks groups ran on the first layout with spares, not on the release
-  layouts.
-- An ECO description names pins of the layout it was written for, so the
-  rehearsal's scan link had to follow each release layout's chain order.
+  final netlist of each configuration is also proved equal to the RTL by
+  the project's equivalence run (`make final-equivalence`), with scan held
+  off. That run found a changed output inverter, but for one gate changed
+  deep in a lane it ended with no answer at its one-hour budget (which
+  fails the target), and the function fault of `esao_chroma_bands` ended
+  with no answer too (eco-02).
+- The rehearsals' testbench and four-state runs were not made on the
+  patched RTL, the command was not run on `ring_update_edge` with its
+  scan link, and `esao_chroma_bands` was not taken to the grade or the
+  derivative. Its power and IR checks could not run, as the bench's
+  workload fails on a function that the reference model does not have.
+- An ECO description names pins of the layout it was written for (repair
+  buffers among them), so each configuration needs its own.
 - The SRAMs have typical-only views, so paths through them, their power
   and the IR drop are estimates. The IR drop also rests on assumed feed
   points.
 - The flow's own LVS target fails as installed and is not run. The kit has
   no LVS deck, so the command's LVS traces metal and vias to the cells'
-  pins without device extraction, and its DRC deck samples 66 of the
-  die's 330 windows.
+  pins without device extraction, and its DRC deck samples a fifth of the
+  die's windows (66 of 330 in the block, 56 of 280 in the derivative).
 
 ## Using the repository
 
 The test command is `make ci` (also run by `.ci/run`). It runs the model's
 unit tests, checks the committed cases against the model, runs the sign-off
 command's lock, design, bench, coverage and mutant checks, and then, for
-both grades side by side, the flow through global placement with its
-checks (the spare clusters among them), the equivalence proof and the
-early sign-off. It took 17 minutes on 15 cores shared with the release run
-(commit `ef48f33`, a clean clone with an empty HOME).
+every configuration, the flow through global placement with its checks
+(the spare clusters among them), the equivalence proof and the early
+sign-off: the 1.2 GHz grade on its own cores beside the 1.125 GHz block,
+and the compact derivative after the block on the same cores. It took
+20.3 minutes on 15 cores shared with the release run of 1.4 and two
+sign-off runs (commit `1935312`, a clean clone with an empty HOME).
 
-`GRADE` selects the grade of every flow target: `GRADE=1125` (the default)
-builds the 1.125 GHz block into `build/flow`, `GRADE=1200` the 1.2 GHz grade
-into `build/1200/flow`, with its settings in `flow/grade.mk`.
+`GRADE` selects the configuration of every flow target: `GRADE=1125` (the
+default) builds the 1.125 GHz block into `build/flow`, `GRADE=1200` the
+1.2 GHz grade into `build/1200/flow`, and `GRADE=compact` the compact
+derivative into `build/compact/flow` from the block's synthesized netlist,
+with their settings in `flow/grade.mk`.
 
-`make signoff` builds both grades' layouts to GDS and their hand-off views
-side by side (`make layouts`), then runs the sign-off command whole on one
-grade at a time, each followed by the frozen check of its leakage stage
-(`signoff/tamega_alf_leakage.toml`, `signoff/tamega_alf_1200_leakage.toml`),
-while the project's own scripts (`make signoff-scripts`) run beside it for
-each grade in turn: scan shift through every chain, a four-state run of the
-final netlist, pin order, clock slew, clock skew, Vt mix, utilization, the
-spare clusters, the timing models against flat timing, and the equivalence
-of the final netlist with the RTL. The logs are
-`build/signoff_commands.log` and `build/signoff_scripts.log`, and the last
-lines name each grade with what failed in it. `make signoff-grade GRADE=1200` judges one
-grade alone. A whole run of one grade took 94 minutes on 8 cores
-(signoff-06 for the block; 84 for the grade alone, signoff-08); both
-grades together took 125 minutes on 15 cores, with at most 25 GB in use
-(signoff-09), and the release run of 1.3 took 125 minutes beside other
-runs (signoff-12). For the release bars,
-`make signoff SIGNOFF_ARGS=--release`. `make leakage-before` builds a
-grade's layout without threshold swaps and has the sign-off command power
-it, for the leakage before recovery.
+`make signoff` builds every configuration's layout to GDS and its hand-off
+views (`make layouts`: the block and then the derivative on cores 0 to 7,
+the grade beside them), then runs the sign-off command whole on one
+configuration at a time, each followed by the frozen check of its leakage
+stage (`signoff/tamega_alf_leakage.toml` and the like), while the project's
+own scripts (`make signoff-scripts`) run beside it for each configuration
+in turn: scan shift through every chain, a four-state run of the final
+netlist, pin order, clock slew, clock skew, Vt mix, utilization, the spare
+clusters, the timing models against flat timing, and the equivalence of
+the final netlist with the RTL. The logs are `build/signoff_commands.log`
+and `build/signoff_scripts.log`, and the last lines name each
+configuration with what failed in it. `make signoff-grade GRADE=compact`
+judges one configuration alone; `GRADES="1125 compact"` limits
+`make signoff` and `make ci` to those named. A whole run of one
+configuration took 85 to 94 minutes on 7 or 8 cores (signoff-06,
+signoff-13); the release run of 1.3 took 125 minutes for two grades
+(signoff-12). For the release bars, `make signoff SIGNOFF_ARGS=--release`.
+`make leakage-before` builds a configuration's layout without threshold
+swaps and has the sign-off command power it, for the leakage before
+recovery.
 
 `make views` writes the GDS, LEF, Liberty at SS, TT and FF, the netlist,
 SPEF, stand-alone SDC for each mode and corner, and the pin order into
-`build/views` (`build/1200/views` for the grade, named `tamega_alf_1200_*`);
-`views/` keeps the LEF and the timing models of both grades, and
-`make views-update` renews them after a layout change (the grade's LEF must
-equal the block's).
+`build/views` (`build/1200/views` and `build/compact/views` for the grade
+and the derivative, named `tamega_alf_1200_*` and `tamega_alf_compact_*`);
+`views/` keeps the LEF and the timing models of each configuration (the
+grade's LEF is the block's), and `make views-update` renews them after a
+layout change.
 
 Other targets: `make bench` (testbench only), `make cases` (regenerate
 `tests/cases`), `make place` (synthesis to setup repair), `make cts`,
@@ -228,10 +259,11 @@ class and unit, as the run records give them), `make power-breakdown`
 SRAM's enable duty) and `make extraction-guard` (the leakage stage's
 extraction against the last sign-off run's parasitics).
 
-Engineering changes: `make eco ECO=eco/NAME [GRADE=1200]` applies the
-change described in `eco/NAME` to the grade's final database, and `make
-eco-base-layers`, `eco-equivalence`, `eco-timing`, `eco-signoff` and
-`eco-check-faults` check it (`eco/README.rst`).
+Engineering changes: `make eco ECO=eco/NAME [GRADE=1200|compact]`
+applies the change described in `eco/NAME` to the configuration's final
+database, and `make eco-base-layers`, `eco-equivalence`, `eco-timing`,
+`eco-scan-shift`, `eco-signoff` and `eco-check-faults` check it
+(`eco/README.rst`).
 
 Required tools, by the part of the project that runs them:
 
