@@ -118,7 +118,28 @@ Wire length (um)                    402,044 to         394,172 to
                                     395,517            395,588
 ==================================  =================  =================
 
-4 Not run
+
+4 Extraction guard
+==================
+
+The leakage stage swaps thresholds on its own extraction and keeps a 7 ps
+guard against the sign-off extraction (``make extraction-guard``). It was
+measured again on the three layouts, against the parasitics of the runs
+above (``GUARD_SIGNOFF`` set to each run's folder). Each corner's stage
+optimism, the most by which the stage reads an endpoint better than the
+command's parasitics do, is within the guard:
+
+=============  ==================  ==================  ==================
+Corner         1.125 GHz           1.2 GHz             Compact
+=============  ==================  ==================  ==================
+SS (setup)     0.86 ps             3.80 ps             0.96 ps
+FF (hold)      3.30 ps             5.16 ps             5.19 ps
+=============  ==================  ==================  ==================
+
+The check compared 3,089, 3,343 and 3,124 endpoints at SS and 705, 256 and
+283 at FF, those within 100 ps of the worst on both sides.
+
+5 Not run
 =========
 
 This was no release run: the release bars and the leakage stage's frozen

@@ -173,8 +173,10 @@ Open, and listed in the run records, the specification or `signoff/pending`
 - The throughput goal is met exactly (3000 cycles per 1000 samples), with
   no margin, in every configuration.
 - The leakage stage judges only the worst slack of each mode and corner,
-  with a 7 ps guard for its extraction, measured on release 1.2's layouts
-  (`make extraction-guard`), not again on these.
+  with a 7 ps guard for its extraction. Measured again on the three
+  layouts of 1.4 (`make extraction-guard`, signoff-13), the stage reads at
+  most 5.19 ps better than the command's parasitics (the derivative at FF),
+  so the guard holds with 1.8 ps to spare.
 - One mutant survives (a step limit of the fold stuck at 1), which the
   verification section of the specification argues is equivalent.
 - The sign-off command's rtl check rests 701 of its 43,977 compare
