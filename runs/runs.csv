@@ -36,3 +36,5 @@ signoff-12,"rtl L=18, release commit ef48f33, clean checkout (1.125 GHz / 1.2 GH
 compact-01 A,"rtl L=18, the block's netlist in the derivative's outline with the block's floorplan rules",5_1_global_route (estimate),-10.3,-21.5,8.0,0,not routed,10920.0,-,68.08
 compact-01 B,"rtl L=18, the block's netlist in the derivative's outline, derivative floorplan (commit c0a18dc)",5_1_global_route (estimate); routed with 0 violations,17.7,0.0,8.3,0,0,10941.9,-,68.16
 eco-02,"rehearsal esao_chroma_bands on release 1.3 (1.125 GHz); ring_update_edge with its scan link on both grades",ECO layout; sign-off timing layout decks frozen FAIL (slack -34.6 ps at SS; power and IR on the failing workload),-49.4,-2195.5,8.5,-,0,11112.1,71078,-
+signoff-13,"rtl L=18, the compact derivative's layout of compact-01 B (commit c0a18dc); records of the block and the grade",sign-off PASS (compact); every own script passes,29.6,0.0,6.9,0,0,11049.9,70778,68.16
+signoff-14,"rtl L=18, release commit 934ebe0, clean checkout (1.125 GHz / 1.2 GHz / compact)",release sign-off PASS for all three configurations; every own script passes,25.3 / 25.4 / 29.6,0.0,8.5 / 7.7 / 6.9,0,0,11112.1 / 11151.3 / 11049.9,71078 / 71511 / 70778,57.08 / 57.20 / 68.16

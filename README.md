@@ -32,16 +32,18 @@ The routed layouts of the block and the grade are `runs/signoff-12.png` and
 The table gives each target of the requirements against the measured
 figures of the three configurations from the release run of 1.4,
 signoff-14: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit `934ebe0` with an empty build folder, RELEASE_MINUTES minutes on 15
+commit `934ebe0` with an empty build folder, 205 minutes on 15
 cores. The sign-off command's whole run with the release bars gave SIGNOFF
-PASS for `tamega_alf`, `tamega_alf_1200` and `tamega_alf_compact`, each
-frozen check passed, and every own script passed in each configuration.
+PASS for `tamega_alf`, `tamega_alf_1200` and `tamega_alf_compact` (30
+checks each, record 17 of 17), each frozen check passed (25 of 25), and
+every own script passed in each configuration.
 The record check compared each configuration with the figures that its
 own layout recorded before (run signoff-13). The leakage before recovery
 comes from `make leakage-before` on the same layouts (signoff-12 for the
 block and the grade, signoff-13 for the derivative). The commits after
-`934ebe0` change the ECO stage, the CI lanes, documents and run records,
-not the layouts. SRAM timing and power rest on typical-only views and are
+`934ebe0` change the ECO stage (whose scan chain script the own scan shift
+script shares, rerun passing on all three layouts), the CI lanes,
+documents and run records, not the layouts. SRAM timing and power rest on typical-only views and are
 estimates, and the IR drop rests on assumed feed points.
 
 | Target | Goal | 1.125 GHz block | 1.2 GHz grade | Compact derivative | State |
@@ -207,12 +209,12 @@ Open, and listed in the run records, the specification or `signoff/pending`
 The test command is `make ci` (also run by `.ci/run`). It runs the model's
 unit tests, checks the committed cases against the model, runs the sign-off
 command's lock, design, bench, coverage and mutant checks, and then, for
-every configuration, the flow through global placement with its checks
-(the spare clusters among them), the equivalence proof and the early
-sign-off: the 1.2 GHz grade on its own cores beside the 1.125 GHz block,
-and the compact derivative after the block on the same cores. It took
-20.3 minutes on 15 cores shared with the release run of 1.4 and two
-sign-off runs (commit `1935312`, a clean clone with an empty HOME).
+every configuration side by side, the flow through global placement with
+its checks (the spare clusters among them), the equivalence proof and the
+early sign-off; the block's netlist, which the derivative lays out, is
+synthesized first. It took 15.2 minutes on 15 cores beside the release
+run's last sign-off command (commit `030ca71`, a clean clone with an empty
+HOME).
 
 `GRADE` selects the configuration of every flow target: `GRADE=1125` (the
 default) builds the 1.125 GHz block into `build/flow`, `GRADE=1200` the
