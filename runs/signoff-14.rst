@@ -78,4 +78,6 @@ signoff-12 and signoff-13, on the same layouts.
 The flow's LVS target was not run, the command's LVS traces metal and vias
 to the cells' pins, and its DRC deck samples a fifth of each die's
 windows, as in earlier releases. The extraction guard of the leakage stage
-was not measured again on these layouts.
+was not run again in this release run. It was measured in run signoff-13
+(section 4) on the same three layouts, which this run rebuilt byte for
+byte, with at most 5.19 ps of optimism against the 7 ps guard.
