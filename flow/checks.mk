@@ -59,15 +59,17 @@ final-pins:
 final-vt-mix:
 	python3 flow/scripts/vt_mix.py $(FINAL_DEF)
 
-# Spare clusters as placed, tied and free, and their reach from every
-# register (specification, engineering changes)
+# Spare clusters as placed, tied and free, their share of the standard-cell
+# area and their reach from every register (specification, engineering
+# changes)
 SPARE_DEF       ?= $(FINAL_DEF)
 SPARE_REFERENCE ?= $(RESULTS_DIR)/3_1_global_place.def
 SPARE_DISTANCE  ?= 25
+SPARE_SHARE     ?= 1 2
 
 spares:
 	python3 flow/scripts/spare_report.py --platform $(PLATFORM_DIR) --reference $(SPARE_REFERENCE) \
-	  --bound-um $(SPARE_DISTANCE) $(SPARE_DEF)
+	  --bound-um $(SPARE_DISTANCE) --share-pct $(SPARE_SHARE) $(SPARE_DEF)
 
 # The 54% target is the scan netlist's cells and the macros over the frozen
 # core, read at the floorplan of the same build; the final figure, with the

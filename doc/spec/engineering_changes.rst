@@ -81,8 +81,10 @@ stages keep them where they are:
 ``make spares`` checks a layout against the stage that placed them: every
 spare in place with its master and orientation, none added or removed, every
 input on its own cluster's tie net, every output free, at most 16 loads on a
-tie net, and the reach from every register. It runs in CI on the global
-placement and among the project's scripts on the final layout.
+tie net, the spares' share of the standard-cell area between 1% and 2%, and
+the reach from every register. It runs in CI on the global placement and
+among the project's scripts on the final layout. The compact derivative
+fits its own grid to its core (section Compact derivative).
 
 ECO stage
 ---------

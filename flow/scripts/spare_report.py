@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--reference", required=True, help="DEF of the stage that placed the spares")
     parser.add_argument("--bound-um", type=float, required=True,
                         help="largest distance from a register to a spare flip-flop and a spare gate")
+    parser.add_argument("--share-pct", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
+                        help="bounds of the spares' share of the standard-cell area")
     parser.add_argument("def_file")
     arguments = parser.parse_args()
 
@@ -147,8 +149,13 @@ def main():
                 if not c["name"].startswith("spare_") and c["master"] in masters
                 and masters[c["master"]][2] == "CORE"
                 and not c["master"].startswith(("TAPCELL", "FILLER", "DECAP")))
+    share = 100.0 * area / cells
     print(f"SPARES clusters {len(clusters)} cells {len(spares)} area_um2 {area:.1f} "
-          f"share_of_cells_pct {100.0 * area / cells:.2f}")
+          f"share_of_cells_pct {share:.2f}")
+    low, high = arguments.share_pct
+    if not low <= share <= high:
+        failures.append(f"the spares take {share:.2f}% of the standard-cell area, "
+                        f"outside {low:g}% to {high:g}%")
     for master, count in sorted(kinds.items()):
         print(f"SPARES kind {master} {count}")
     for kind in ("flip-flop", "gate"):
