@@ -88,6 +88,14 @@ CORE_SIZE           = 197.64 131.76
 PIN_SPANS           = north:0.02:0.54 north:0.655:0.98 west:0.70:0.98
 WINDOW_SPAN         = 0.10 0.64
 
+# Spare clusters: the nominal column pitch and one line more than the
+# nominal grid (11 by 9 points, 17.97 by 14.64 um), so that the clusters keep
+# at least 1% of the standard-cell area where the large macros cover a
+# quarter of the core. Grids of 13 or 14 columns left registers beyond the
+# reach at global placement, beside the line buffers (run compact-02).
+SPARE_PITCH_X       = 18.0
+SPARE_PITCH_Y       = 14.6
+
 else ifeq ($(GRADE),1125)
 
 CLK_PERIOD_PS       = 889

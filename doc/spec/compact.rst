@@ -155,12 +155,17 @@ rail, each now feeding a smaller area.
 Spare cells
 -----------
 
-The clusters keep the nominal pitch of 18 by 16 um, which the grid fits to
-the outline as 11 columns and 8 lines, 17.97 by 16.47 um. Points inside a
-macro take no cluster, which leaves 65 clusters. At global placement every
-register lies within 22.8 um of a spare flip-flop and 20.9 um of a spare
-gate (block 22.3 and 19.4 um), inside the 25 um bound of the Engineering
-changes section.
+The clusters keep the nominal column pitch of 18 um and take one line more
+than the nominal 16 um pitch gives, so the grid fits the core as 11
+columns and 9 lines, 17.97 by 14.64 um. Points inside a macro or its halo
+take no cluster, which leaves 69 clusters, 1.04% of the standard-cell area
+in the final layout. The nominal grid of 11 by 8 points left 65 clusters,
+0.99%, under the floor of the Engineering changes section. Grids of 13 or
+14 columns take more clusters but leave registers over the line buffers
+beyond the reach at global placement (run compact-02). In the final layout
+every register lies within 21.8 um of a spare flip-flop and 17.8 um of a
+spare gate, and at global placement within 21.9 and 18.5 um (block 22.3
+and 19.4 um), inside the 25 um bound.
 
 Settings
 --------
@@ -179,6 +184,9 @@ Setting                    Block / derivative        Reason
                            0.10 to 0.64              between the two buses
 Netlist                    own synthesis /           the same gates as the
                            the block's               block
+``SPARE_PITCH_X``,         18.0 x 16.0 /             at least 1% of the
+``SPARE_PITCH_Y``          18.0 x 14.6 um            standard-cell area in
+                                                     spares
 =========================  ========================  ===========================
 
 The placement density, the tree, the margins, the routing layers and the
