@@ -43,19 +43,65 @@ def without_ports(netlist, ports, target):
     Path(target).write_text(text)
 
 
+def run_job(work):
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer", 3: "candidate refused",
+               4: "job, library or golden refused", 5: "could not run"}
+    print(f"EQCHECK exit {result.returncode}: {verdict.get(result.returncode, 'unknown')}")
+    return result.returncode
+
+
+def paired_run(arguments, work, libraries):
+    """Prove the netlist against a netlist of the same synthesis, register by register."""
+    without_ports(arguments.golden_netlist, ["scan_out"], work / "in" / "golden.v")
+
+    # Every register is a compare point, so a changed gate shows at the
+    # register it feeds, however deep in a schedule.
+    lines = [
+        "input_paths: ['in/golden.v', 'in/net.v']",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
+        "liberty_files: [" + ", ".join(f"'{library}'" for library in libraries) + "]",
+        "registers: paired",
+        "mode: strict",
+        "golden_x: free",
+        "clock: ['clk', 'ring_clk']",
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+        "ignored_cells: ['TAPCELL_ASAP7_75t_R']",
+        f"threads: {arguments.threads}",
+        f"budget_wall_s: {arguments.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+
+    # A spare flip-flop that an ECO takes for a new register has another name
+    # than the synthesized one and may hold its complement. Either polarity
+    # lets registers pair by behaviour, but it also turns some differences
+    # into no answer, so it is kept to such changes.
+    if arguments.spare_registers:
+        lines += ["polarity: either", "controls: plain"]
+    (work / "job.yaml").write_text("\n".join(lines) + "\n")
+    return run_job(work)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages")
+    parser.add_argument("--golden-netlist")
+    parser.add_argument("--spare-registers", action="store_true")
     parser.add_argument("--work", required=True)
     parser.add_argument("--parameter", action="append", default=[])
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall", default="3600")
     parser.add_argument("--reset-cycles", default="8")
-    parser.add_argument("sources", nargs="+")
+    parser.add_argument("sources", nargs="*")
     arguments = parser.parse_args()
+    if not arguments.golden_netlist and not arguments.sources:
+        parser.error("give the RTL sources or --golden-netlist")
 
     # The checker refuses links and inputs in its own folder.
     work = Path(os.path.realpath(arguments.work))
@@ -63,6 +109,12 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     inputs.mkdir(parents=True)
     libraries = liberty_files(arguments.platform)
+
+    candidate = inputs / "net.v"
+    without_ports(arguments.netlist, ["scan_out"], candidate)
+
+    if arguments.golden_netlist:
+        sys.exit(paired_run(arguments, work, libraries))
 
     # Reference: the RTL without the scan outputs, which it ties to 0.
     reference = inputs / "ref.v"
@@ -79,9 +131,6 @@ def main():
     kinds = {line.split()[0] for line in (inputs / "findings.txt").read_text().splitlines() if line.strip()}
     open_values = {"x", "undriven", "full_case", "parallel_case"} & kinds
     golden_x = "dont_care" if open_values else "free"
-
-    candidate = inputs / "net.v"
-    without_ports(arguments.netlist, ["scan_out"], candidate)
 
     boxes = f"{reference}.boxes"
     lines = [
@@ -112,11 +161,7 @@ def main():
         sys.exit(f"eqcheck_job: the reference wrote no {boxes}")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
 
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
-    verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer", 3: "candidate refused",
-               4: "job, library or golden refused", 5: "could not run"}
-    print(f"EQCHECK exit {result.returncode}: {verdict.get(result.returncode, 'unknown')}")
-    sys.exit(result.returncode)
+    sys.exit(run_job(work))
 
 
 if __name__ == "__main__":
