@@ -31,16 +31,16 @@ tamega_alf_1200,timed_endpoints,59302
 tamega_alf_1200,wire_length_um,395588
 tamega_alf_compact,bench_cycles_per_ksample,3000
 tamega_alf_compact,bench_latency_cycles,27908
-tamega_alf_compact,cell_area_um2,11049.9
+tamega_alf_compact,cell_area_um2,11120.6
 tamega_alf_compact,core_area_um2,26041
 tamega_alf_compact,die_area_um2,26757.2
 tamega_alf_compact,excepted_endpoints,561
 tamega_alf_compact,exceptions,15
-tamega_alf_compact,hold_slack_ns,0.006908
+tamega_alf_compact,hold_slack_ns,0.008273
 tamega_alf_compact,max_delays_ns,15.889
 tamega_alf_compact,period_ns,0.889
-tamega_alf_compact,power_mw,37.5756
-tamega_alf_compact,setup_slack_ns,0.029593
+tamega_alf_compact,power_mw,37.5873
+tamega_alf_compact,setup_slack_ns,0.020826
 tamega_alf_compact,synth_cells,62639
 tamega_alf_compact,timed_endpoints,59302
-tamega_alf_compact,wire_length_um,404289
+tamega_alf_compact,wire_length_um,406407
