@@ -81,12 +81,40 @@ final-utilization:
 	  --core-margin $(CORE_MARGIN) $(FINAL_DEF)
 
 # The final netlist against the RTL, with scan_en held at 0 and the scan
-# outputs left out, as in the proof behind placement
+# outputs left out, as in the proof behind placement. A proof from reset
+# cannot reach a gate changed deep in a lane or in the solver's schedule
+# and ends there without an answer (run equiv-01), so the netlist is first
+# proved against its own synthesis register by register, which decides such
+# a gate in seconds.
+EQUIV_FINAL_DIR ?= $(BUILD)/equivalence_final
+
 final-equivalence: $(FINAL_V)
+	@test -f $(NETLIST) || (echo "FAIL $(NETLIST) is missing"; exit 1)
+	$(EQUIV_JOB) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
+	  --netlist $(FINAL_V) --golden-netlist $(NETLIST) \
+	  --work $(EQUIV_FINAL_DIR)_registers --threads $(THREADS)
 	$(EQUIV_JOB) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
 	  --netlist $(FINAL_V) --stages $(SYNTH_DIR)/stages \
-	  --work $(BUILD)/equivalence_final --threads $(THREADS) \
+	  --work $(EQUIV_FINAL_DIR) --threads $(THREADS) \
 	  $(addprefix --parameter ,$(DESIGN_PARAMETERS)) $(DESIGN_SOURCES)
+
+# Two copies of the final netlist with one gate changed each: the inverter
+# that drives res_data[0] becomes a buffer, and an AND2 or OR2 four gates
+# before a partial product register of lane 7 takes the other function.
+# final-equivalence must fail on both (exit 1, not equivalent). The final
+# database is named old, so that the sub-make never rebuilds the layout.
+EQUIV_FAULTS = output lane
+
+final-equivalence-faults: $(FINAL_V)
+	@for fault in $(EQUIV_FAULTS); do \
+	  dir=$(BUILD)/equivalence_fault_$$fault; rm -rf $$dir; mkdir -p $$dir; \
+	  python3 flow/scripts/netlist_fault.py --fault $$fault --out $$dir/$(DESIGN_TOP).v $(FINAL_V) || exit 1; \
+	  $(MAKE) --no-print-directory -o $(FINAL_ODB) final-equivalence FINAL_V=$$dir/$(DESIGN_TOP).v \
+	    EQUIV_FINAL_DIR=$$dir/equivalence > $$dir/check.log 2>&1; \
+	  tail -3 $$dir/check.log; \
+	  if grep -q "^EQCHECK exit 1:" $$dir/check.log; then echo "FAULT $$fault: equivalence check failed as it must"; \
+	  else echo "FAULT $$fault: equivalence check did not find the fault"; exit 1; fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Clock trees of the final layout
@@ -143,4 +171,4 @@ signoff-scripts:
 	echo "SIGNOFF SCRIPTS PASS"
 
 .PHONY: spares scan-shift four-state final-pins final-vt-mix final-utilization final-spef clock-slew clock-skew final-equivalence \
-        signoff-scripts
+        final-equivalence-faults signoff-scripts

@@ -31,6 +31,7 @@ ECO_RTL_DIR      = $(ECO_DIR)/source
 ECO_SOURCES      = $(addprefix $(ECO_RTL_DIR)/,$(DESIGN_SOURCES))
 ECO_REPORTS      = $(ECO_DIR)/reports
 ECO_CHAINS       = $(ECO_DIR)/scan_chains.txt
+ECO_SYNTH_DIR    = $(ECO_DIR)/synth
 
 ECO_SIGNOFF_CONFIG ?= signoff/tamega_alf$(if $(filter 1125,$(GRADE)),,_$(GRADE))_eco.toml
 ECO_SIGNOFF_OUT    ?= build/signoff/eco_$(ECO_NAME)$(if $(filter 1125,$(GRADE)),,_$(GRADE))
@@ -135,9 +136,22 @@ eco-base-layers: $(ECO_GDS) $(ECO_DEF)
 	  $(ECO_START_GDS) $(ECO_GDS) $(ECO_START_DEF) $(ECO_DEF)
 
 # Equivalence of the change's netlist with the patched RTL, scan held off
-# as in the block's own proofs. Only exit 0 passes.
+# as in the block's own proofs. Only exit 0 passes. The patched RTL is first
+# synthesized by the block's script, and the change's netlist is proved
+# against that netlist register by register: a fault that shows only deep
+# in the solver's schedule is decided there, where the proof from reset
+# ends without an answer (run equiv-01). A change that adds a register
+# holds it on a spare flip-flop, which pairs with the synthesized register
+# by behaviour.
 eco_rtl = rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR) && cp -r rtl $(ECO_RTL_DIR)/ \
 	  && patch -p1 -d $(ECO_RTL_DIR) < $(ECO_PATCH)
+eco_synthesis = mkdir -p $(ECO_SYNTH_DIR) && DESIGN_SOURCES="$(ECO_SOURCES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  SYNTH_SDC=$(SDC_FUNC) taskset -c $(PIN_CPUS) $(SYNTH) $(SYNTH_SCRIPT) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+eco_registers = $(EQUIV_JOB) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
+	  --netlist $(ECO_V) --golden-netlist $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v \
+	  $(if $(shell grep -s '^\[\[chain\]\]' $(ECO_DESCRIPTION)),--spare-registers) \
+	  --work $(ECO_DIR)/equivalence_registers --threads $(THREADS)
 eco_equivalence = $(EQUIV_JOB) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
 	  --netlist $(ECO_V) --work $(ECO_DIR)/equivalence --threads $(THREADS) \
 	  $(addprefix --parameter ,$(DESIGN_PARAMETERS)) $(ECO_SOURCES)
@@ -145,6 +159,8 @@ eco_equivalence = $(EQUIV_JOB) --top $(DESIGN_TOP) --platform $(PLATFORM_DIR) \
 eco-equivalence: $(ECO_V)
 	@test -f $(ECO_PATCH) || (echo "FAIL no $(ECO_PATCH)"; exit 1)
 	$(eco_rtl)
+	$(eco_synthesis)
+	$(eco_registers)
 	$(eco_equivalence)
 
 # ----------------------------------------------------------------------------
