@@ -71,10 +71,15 @@ The stage moves the scan input of ``next`` from its old scan source to the
 net on the spare's QN, connects the spare's scan input to that old source
 and its scan enable to the net on the scan enable pin of ``next``. The
 spare thus sits between two neighbours of the chain, in the chain and
-clock domain of ``next``. Its QN is also its function output, so the cut
-of a change must leave the scan input of ``next`` where it is (``except``),
-and the description must connect the spare's QN. SDFHx1 has only QN, so
-the chain gains one inversion.
+clock domain of ``next``, which is chosen so that both neighbours lie
+near the spare, because the spare's x1 QN drives the wire to ``next``. In the
+derivative the register that follows the port register of
+``ring_update_edge`` stands about 185 um away at the west edge, so that
+description links the spare ahead of the port register instead. The
+spare's QN is also its function output, so the description must connect
+it, and where the scan input of ``next`` sits on a net that the change
+cuts, the cut must leave that pin where it is (``except``). SDFHx1 has
+only QN, so the chain gains one inversion.
 
 The stitch is not run again after a change, so the chain file of the
 change is written from the start's (``reports/scan_chains.txt`` of the
@@ -105,8 +110,10 @@ Target                    Work
 ``eco-base-layers``       every layer below M1 equal to the start's (XOR per layer) and
                           every cell's master, place and orientation equal; lists the
                           metal and via layers that changed
-``eco-equivalence``       the netlist of the change against the patched RTL, with scan
-                          held off; only exit 0 passes
+``eco-equivalence``       the patched RTL synthesized by the block's script, then the
+                          netlist of the change against that netlist register by
+                          register and against the patched RTL, with scan held off;
+                          only exit 0 passes
 ``eco-scan-shift``        the chain file of the change (``scan_chains.txt``), the scan
                           chain check and the block's scan shift simulation on the
                           change's netlist, in ``checks/``
