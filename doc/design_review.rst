@@ -276,9 +276,11 @@ derivative), worked through its outline before its first layout.
      - An ECO description that wires the spares wrongly gives a layout that
        routes and times but does not do what the changed RTL does.
      - serious
-     - The ECO netlist is proved equal to the patched RTL.
+     - The ECO netlist is proved equal to the patched RTL, and register
+       by register to the patched RTL's synthesis.
      - the ECO's equivalence run, seen to fail on a description that
-       implements another function (run eco-01)
+       implements another function (run eco-01), also where the function
+       acts only late in the solver's schedule (run equiv-01)
    * - 31
      - An ECO path of the original logic through a spare up to a pitch
        away misses setup at SS, or a shorter one misses hold at FF. The

@@ -116,7 +116,10 @@ A change is accepted when the checks of the table below pass. Each own
 check was seen to fail on a change made wrong on purpose (``make
 eco-check-faults``): one that resizes a spare, one that implements the
 unchanged function, and for a linked spare flip-flop a chain file with the
-spare one place late and a layout without the link.
+spare one place late and a layout without the link. A function fault that
+acts only late in the solver's schedule is decided by the proof register by
+register, since no run from the reset reaches it within a proof's budget
+(run equiv-01).
 
 ==========================  ========================================================
 Check                       Pass condition
@@ -124,8 +127,10 @@ Check                       Pass condition
 Base layers                 every layer below M1 of the kit's layer map equal to the
                             start's by XOR, and every cell's master, place and
                             orientation equal; the changed metal and via layers listed
-Equivalence                 the ECO netlist proved equal to the patched RTL, with
-                            scan held off as in the block's own proofs
+Equivalence                 the ECO netlist proved equal to the synthesis of the
+                            patched RTL register by register, and to the patched
+                            RTL from reset, with scan held off as in the block's
+                            own proofs
 Sign-off command            its timing, layout and decks groups, and the frozen check
                             against the start database (placement, ports, pin order,
                             pins, outline and the grid layers above M7), under the

@@ -185,10 +185,13 @@ Open, and listed in the run records, the specification or `signoff/pending`
   points at 1.125 GHz (lane partial product bits) on random simulation. The
   final netlist of each configuration is also proved equal to the RTL by
   the project's equivalence run (`make final-equivalence`), with scan held
-  off. That run found a changed output inverter, but for one gate changed
-  deep in a lane it ended with no answer at its one-hour budget (which
-  fails the target), and the function fault of `esao_chroma_bands` ended
-  with no answer too (eco-02).
+  off, first register by register against the configuration's synthesis
+  and then from reset against the RTL. The proof from reset alone ended
+  with no answer on one gate changed deep in a lane (at its one-hour
+  budget) and on the function fault of `esao_chroma_bands` (eco-02). The
+  proof register by register fails both in seconds, so
+  `make final-equivalence-faults` and `make eco-check-faults` see every
+  fault fail (equiv-01).
 - The rehearsals' testbench and four-state runs were not made on the
   patched RTL, the command was not run on `ring_update_edge` with its
   scan link, and `esao_chroma_bands` was not taken to the grade or the
@@ -257,6 +260,8 @@ Other targets: `make bench` (testbench only), `make cases` (regenerate
 `make routed-picture`, `make vt-mix`, `make utilization`, `make spares`
 (the spare clusters against the stage that placed them, and their reach),
 `make check-floorplan`, `make liberty-ports`, `make final-equivalence`,
+`make final-equivalence-faults` (one gate changed at an output and one deep
+in a lane, which the equivalence run must fail),
 `make path-classes` (near and failing endpoints of a stage by path
 class and unit, as the run records give them), `make power-breakdown`
 (the last sign-off run's power by SRAM, unit and cell kind, with each
