@@ -38,7 +38,9 @@ The runs took the final layouts of this checkout (``build/flow/final``,
 descriptions of ``esao_chroma_bands`` and ``ring_update_edge`` as
 committed before this run (the rehearsals of eco-02). The descriptions of
 ``esao_chroma_bands`` remapped onto the select's early input (commit
-``d99df8a``), one for each configuration, were run as well. The runs used
+``d99df8a``), one for each configuration, and the derivative's
+description of ``ring_update_edge`` for its new spare grid (commit
+``d7f523d``) were run as well. The runs used
 cores 11 to 14 and 4 threads, beside other runs, with ``THREADS=4
 PIN_CPUS=11-14``::
 
@@ -46,6 +48,7 @@ PIN_CPUS=11-14``::
   make eco-equivalence eco-check-faults ECO=eco/esao_chroma_bands
   make eco-equivalence eco-check-faults ECO=eco/ring_update_edge
   make eco-equivalence GRADE=1200 ECO=eco/ring_update_edge
+  make eco-equivalence GRADE=compact [ECO_FAULT=function] ECO=eco/ring_update_edge
   make eco-equivalence [GRADE=1200|compact] [ECO_FAULT=function] ECO=eco/esao_chroma_bands
 
 The lane fault is made by ``flow/scripts/netlist_fault.py``: in the data
@@ -128,6 +131,7 @@ Compact derivative, final              exit 0, 6.2 s        exit 0, 41.3 s
 ``esao_chroma_bands``, block           exit 0, 7.8 s        exit 0, 89.0 s
 ``ring_update_edge``, block            exit 0, 64.8 s       exit 0, 108.6 s
 ``ring_update_edge``, 1.2 GHz grade    exit 0, 49.4 s       exit 0, 616.1 s
+``ring_update_edge``, derivative       exit 0, 64.5 s       exit 0, 142.6 s
 ``esao_chroma_bands`` remapped, block  exit 0, 7.1 s        exit 0, 148.9 s
 Remapped, 1.2 GHz grade                exit 0, 11.9 s       exit 0, 526.2 s
 Remapped, compact derivative           exit 0, 5.7 s        exit 0, 70.0 s
@@ -146,7 +150,8 @@ Output inverter, block                 exit 1, 156 s           exit 1, 6.7 s
 Output inverter, grade, derivative     not run                 exit 1, 6.1 s and 5.4 s
 ``esao_chroma_bands`` function         exit 2 at 2,838 s       exit 1, 8.2 s, all 59 choice registers
                                        (eco-02)
-``ring_update_edge`` function          exit 1 (eco-02)         exit 1, 72.8 s
+``ring_update_edge`` function          exit 1 (eco-02)         exit 1, 72.8 s (block), 73.8 s
+                                                               (derivative)
 Remapped ``esao_chroma_bands``         not run                 exit 1, 7.5 s, 5.8 s and 5.1 s (block,
 function                                                       grade, derivative), 59 choice registers
 =====================================  ======================  ==========================================
@@ -160,7 +165,8 @@ of its lines::
   diagnosis: points that differ, with registers paired by name or behaviour (59):
     u_solver.u_esao_engine.best_level[0]$_DFFE_PP_:data, ...
 
-``make eco-check-faults`` passed on both rehearsals with all its faults
+``make eco-check-faults`` passed on the block for both rehearsals (the
+descriptions of eco-02) with all its faults
 (resize, function, and for ``ring_update_edge`` order and unlinked).
 
 6 Not run
@@ -169,9 +175,11 @@ of its lines::
 The proof register by register shows that the layout did not change what
 synthesis built. It rests on the proof against the RTL for the rest, and a
 difference that it finds is a difference from some pair of equal states,
-which need not be reachable. The ECO descriptions for the compact
-derivative's ``ring_update_edge`` was not run: its committed description
-names a repair cell (``rebuffer5457``) that the derivative's layout with
-its new spare grid no longer has. The function faults of the remapped
-``esao_chroma_bands`` were run through ``eco-equivalence`` alone, not the
-whole ``eco-check-faults``.
+which need not be reachable. The compact derivative's
+``ring_update_edge`` description of eco-02 no longer builds,
+since it names a repair cell (``rebuffer5457``) that the layout with the
+new spare grid lacks, so the derivative's rows use the new description.
+The function faults of the remapped ``esao_chroma_bands`` and of the
+derivative's ``ring_update_edge`` were run through ``eco-equivalence``
+alone, not the whole ``eco-check-faults``, and the grade's
+``ring_update_edge`` fault was not run.
