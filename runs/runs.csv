@@ -39,3 +39,4 @@ eco-02,"rehearsal esao_chroma_bands on release 1.3 (1.125 GHz); ring_update_edge
 signoff-13,"rtl L=18, the compact derivative's layout of compact-01 B (commit c0a18dc); records of the block and the grade",sign-off PASS (compact); every own script passes,29.6,0.0,6.9,0,0,11049.9,70778,68.16
 signoff-14,"rtl L=18, release commit 934ebe0, clean checkout (1.125 GHz / 1.2 GHz / compact)",release sign-off PASS for all three configurations; every own script passes,25.3 / 25.4 / 29.6,0.0,8.5 / 7.7 / 6.9,0,0,11112.1 / 11151.3 / 11049.9,71078 / 71511 / 70778,57.08 / 57.20 / 68.16
 eco-04,"rehearsal ring_update_edge with its scan link on the 1.125 GHz block and on the derivative with the 11 by 9 spare grid (block / compact)",ECO layout; sign-off timing layout decks frozen PASS (PARTIAL) on both; every ECO check and fault passes,25.3 / 20.8,0.0,8.5 / 8.3,-,0,11112.1 / 11120.6,71078 / 71453,-
+eco-03,"rehearsal esao_chroma_bands on the state decode input of the band choice's select, one description per configuration (1.125 GHz / 1.2 GHz / compact)",ECO layout; sign-off timing layout decks frozen PASS (PARTIAL; power and IR not run),25.3 / 25.4 / 20.8,0.0,8.5 / 7.7 / 8.3,-,0,11112.1 / 11151.3 / 11120.6,71078 / 71511 / 71453,-
