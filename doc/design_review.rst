@@ -291,11 +291,15 @@ derivative), worked through its outline before its first layout.
      - The ECO layout is timed by the flow and by the sign-off command at
        SS and FF in both modes and routed with no violation before it is
        accepted. A term that joins a path with less slack than one spare
-       gate costs (about 80 ps at SS with its wire) is mapped onto an early
-       input of the logic it joins, never onto the late one.
+       gate costs (60 to 90 ps at SS with its wire) is mapped onto an early
+       input of the logic it joins, chosen from the start layout's arrival
+       times, never onto the late one.
      - the flow's ECO timing, slack before and after at every endpoint,
        and the command's timing, layout and decks groups on the ECO
-       layouts (runs eco-01 and eco-02, where the miss stands)
+       layouts (runs eco-01 and eco-02, where the late input's miss
+       stands); the same term on the select's early input closes setup
+       and hold at SS and FF in all three configurations, by the flow and
+       by the command (run eco-03)
    * - 32
      - A spare threshold chosen too slow cannot be changed after the base
        layers.
@@ -303,9 +307,12 @@ derivative), worked through its outline before its first layout.
      - LVT gates and buffer, RVT flip-flop of the block's own kind. On the
        near-critical path an RVT spare would have lost 25 ps more and an
        SLVT one gained 15 ps, while the x2 drive gained 32 ps, so the
-       spares' drive limits before their threshold.
+       spares' drive limits before their threshold. Even the x2 drive
+       missed by 17.3 ps on that path, and the early input closed with the
+       x1 gates, so the clusters keep their gates and thresholds.
      - the ECO rehearsal on the core clock, with the timer's what-if of
-       the spare's threshold and drive (run eco-02)
+       the spare's threshold and drive (run eco-02), and the same change
+       on an early input in all three configurations (run eco-03)
    * - 33
      - The derivative's north band (47.7 um above the large macros) holds
        the line buffers, the window and the pins. With the block's rules,

@@ -182,12 +182,12 @@ abstract stays ``views/tamega_alf.lef``. A change is accepted when ``make
 eco-base-layers``, ``make eco-equivalence``, ``make eco-scan-shift`` and
 ``make eco-signoff`` pass; ``make eco-timing`` gives the change's own paths
 for the record. The rehearsals ``eco/ring_update_edge`` (runs eco-01 and
-eco-02) and ``eco/esao_chroma_bands`` (run eco-02) take a change through
-every step. A spare flip-flop that a change takes is clocked from the leaf
-of a register beside it and joins that register's scan chain by metal, so
-its chain is one bit longer and inverts once more. The change's chain file
-(``scan_chains.txt`` in its build folder) then replaces the block's for
-test.
+eco-02) and ``eco/esao_chroma_bands`` (runs eco-02 and eco-03) take a
+change through every step. A spare flip-flop that a change takes is
+clocked from the leaf of a register beside it and joins that register's
+scan chain by metal, so its chain is one bit longer and inverts once
+more. The change's chain file (``scan_chains.txt`` in its build folder)
+then replaces the block's for test.
 
 Speed grade 1.2 GHz
 ===================

@@ -150,9 +150,47 @@ eco-01 and eco-02) the ring acts on ``ring_update`` at its first edge
 only. It adds one register bit, linked into the ring's scan chain, and a
 term in the update decode, on a spare flip-flop, a NOR2 and an inverter of
 one cluster 8 to 34 um from the logic they join, on ``ring_clk``. The
-second (run eco-02) holds Cb and Cr to at most 8 ESAO bands. It adds a
-term to the hold select of the band choice, a ``clk`` path with 33.7 ps of
-setup slack at SS, on an AO22 11 um from the select and a NAND2. That
-path then missed setup at SS by 49.4 ps, most of it from the spare's x1
-drive. A term that must join a path with less slack than one spare gate
-costs is therefore mapped onto an early input of the logic it joins.
+second (runs eco-02 and eco-03) holds Cb and Cr to at most 8 ESAO bands.
+Its term joins the select that holds the band choice's registers, whose
+compare input ends a ``clk`` path with 31.0 to 36.4 ps of setup slack at
+SS in the three configurations. On that late input, through an AO22 11 um
+from the select, the block missed setup at SS by 49.4 ps (eco-02). On the
+select's early input, the state decode, which arrives 268 to 380 ps before
+it is needed, the same term left the worst slack of the choice registers
+within 0.1 ps of the start in every configuration (eco-03).
+
+A term that must join a path with less slack than one spare gate costs
+(60 to 90 ps at SS with its wire) is therefore mapped onto an early input
+of the logic it joins. The mapping is chosen from the arrival times of the
+start layout, and each configuration gets a description from its own
+netlist, since repair buffers and their names differ. A new load on a
+near-critical net counts as well. In the derivative, a NAND2 on the
+component register's output pins took 1.2 ps off the worst setup slack
+at SS, so the chroma term was taken from the existing component decode
+instead.
+
+Drive of the spare gates
+------------------------
+
+The gates of a cluster are x1. A term that cannot move to an early input
+of a near-critical path would need a stronger gate, which only a change of
+the cluster, and so of every layout's base layers, can give. The table
+below gives the figures of the rehearsal at the choice register with the
+least slack in the block (``best_total[40]``, +33.7 ps at SS before the
+change).
+
+==============================================  ==========  ======
+Mapping and gate                                Slack (ps)  Run
+==============================================  ==========  ======
+late input, AO22x1, LVT (as built)              -49.4       eco-02
+late input, AO22x1, SLVT (timer what-if)        -34.6       eco-02
+late input, AO22x2, LVT (timer what-if)         -17.3       eco-02
+early input, AO22x1, LVT (as built)             +33.7       eco-03
+==============================================  ==========  ======
+
+On the late input the x1 gate cost 83.1 ps and the x2 gate 51.0 ps, so a
+stronger gate would save only a term on a path with 51 to 83 ps of slack
+and no early input. The early mapping closed setup and hold at SS and FF in
+every configuration with the x1 gates, so the clusters stay as they are. A
+change of the cluster would need every layout to be made again from its
+base layers, which is outside this release.

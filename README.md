@@ -117,11 +117,14 @@ ring's update decode) links its spare flip-flop into chain 15: scan shift,
 base layers and equivalence pass on both grades and on the derivative
 (eco-02). The second rehearsal,
 `eco/esao_chroma_bands` (Cb and Cr held to at most 8 ESAO bands, an added
-term in the band choice's hold select), lies on `clk` paths with 33.7 to
-56.6 ps of setup slack at SS: through an AO22x1 spare 11 um away they miss
-by 49.4 ps in the flow and 34.6 ps by the command (verdict FAIL), a miss
-that stays in the record. Neither rehearsal is applied to `rtl/` or to a
-released layout.
+term in the band choice's hold select), lies on `clk` paths with 31.0 to
+36.4 ps of setup slack at SS. On the select's late input, through an
+AO22x1 spare 11 um away, the block missed by 49.4 ps in the flow and
+34.6 ps by the command (eco-02). On the select's early input, the state
+decode, each configuration's own description keeps every choice register
+within 0.1 ps of its start slack, and setup and hold are met at SS and FF
+by the flow and by the command in all three configurations (eco-03).
+Neither rehearsal is applied to `rtl/` or to a released layout.
 
 Findings of the review of release 1.3:
 
@@ -194,8 +197,8 @@ Open, and listed in the run records, the specification or `signoff/pending`
   fault fail (equiv-01).
 - The rehearsals' testbench and four-state runs were not made on the
   patched RTL, the command was not run on `ring_update_edge` with its
-  scan link, and `esao_chroma_bands` was not taken to the grade or the
-  derivative. Its power and IR checks could not run, as the bench's
+  scan link, and the power and IR checks of `esao_chroma_bands` could
+  not run on any configuration, as the bench's
   workload fails on a function that the reference model does not have.
 - An ECO description names pins of the layout it was written for (repair
   buffers among them), so each configuration needs its own.
