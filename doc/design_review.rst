@@ -338,10 +338,13 @@ derivative), worked through its outline before its first layout.
        core, and the points inside macros take no cluster, so a register
        may lie farther than the bound from a spare.
      - serious
-     - The nominal pitch stays 18 by 16 um and the grid is fitted to the
-       outline (11 by 8 points, 17.97 by 16.47 um, 65 clusters).
-     - ``make spares`` at global placement in CI and on the final layout
-       (22.6 um at most to a spare flip-flop; run signoff-13)
+     - The grid is fitted to the derivative's core with the nominal column
+       pitch and one line more (11 by 9 points, 17.97 by 14.64 um, 69
+       clusters, 1.04% of the standard-cell area). The nominal grid of 11
+       by 8 points left 65 clusters, 0.99%, under the 1% floor.
+     - ``make spares`` at global placement in CI and on the final layout,
+       which also judges the share (21.8 um at most to a spare flip-flop;
+       run compact-02)
    * - 36
      - The block's feed points at 175 um east and 125 um north could fall
        outside the smaller die, or on no strap.

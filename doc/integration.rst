@@ -149,8 +149,10 @@ Engineering changes
 A change to the function of the released block is made in metal alone.
 Both grades' layouts hold 84 clusters of spare cells, ``spare_000`` to
 ``spare_083``, on a grid of 12 columns by 9 lines (a pitch of 18.09 by
-16.08 um) over the rows; grid points inside a macro take none. Every
-register of the block has a spare flip-flop and a spare gate within 25 um.
+16.08 um) over the rows; grid points inside a macro take none. The compact
+derivative holds 69 clusters, ``spare_000`` to ``spare_068``, on a grid of
+11 columns by 9 lines (17.97 by 14.64 um). Every register has a spare
+flip-flop and a spare gate within 25 um.
 Each cluster holds the cells below, with every input tied low and every
 output free.
 
