@@ -141,9 +141,10 @@ last)::
 The command's timer reads every endpoint of the scan link. Its figures at
 FF, from the paths it writes for the shift mode (``timing/shift/FF``),
 are below against the start. The start's figures come from the
-command's timing of the same start DEFs (byte for byte) in whole runs:
-signoff-15 for the derivative, and for the block the whole run with the
-release bars on the same DEF, whose worst figures equal signoff-14's. Each hold is the same in the functional mode.
+command's timing of the same start DEFs (byte for byte) in whole runs of
+signoff-15: the derivative's recording run, and the block's sign-off in
+the first release run of 1.5, whose worst figures equal signoff-14's.
+Each hold is the same in the functional mode.
 
 ==============================================  ================  ================
 Hold at FF by the command (ps), start / ECO     1.125 GHz         Derivative
