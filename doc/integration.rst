@@ -280,29 +280,29 @@ buses, so the sample bus covers the west and centre of the edge and the
 result stream its east, as in the block.
 
 The derivative's clock arrivals at its registers, which its port budgets
-count from, are given below (sign-off command, run signoff-13). The tree's
-skew at the flip-flops is 29.9 ps at SS, and its slew is under 60 ps at
-every pin at every corner (worst 49.1 ps at SS in the clock slew script).
+count from, are given below (sign-off command, run signoff-15). The tree's
+skew at the flip-flops is 20.9 ps at SS, and its slew is under 60 ps at
+every pin at every corner (worst 46.9 ps at SS in the clock slew script).
 
 ================  =========  =========  =========
 Clock             SS         TT         FF
 ================  =========  =========  =========
-``clk``           333 ps     244 ps     193 ps
-``ring_clk``      309 ps     226 ps     179 ps
+``clk``           331 ps     245 ps     195 ps
+``ring_clk``      334 ps     248 ps     198 ps
 ================  =========  =========  =========
 
-Power and drop on the same sustained workload at TT (run signoff-13),
+Power and drop on the same sustained workload at TT (run signoff-15),
 with the block's 12 feed points a rail, which all lie inside the smaller
 die:
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Power at TT, workload               37.58 mW (block 37.40 mW)
-of which the SRAMs' views           4.57 mW
+Power at TT, workload               37.59 mW (block 37.40 mW)
+of which the SRAMs' views           4.56 mW
 of which the assumed SRAM power     16.50 mW
-of which the standard cells         16.51 mW
-Leakage at TT                       0.971 mW (0.985 mW before recovery)
+of which the standard cells         16.52 mW
+Leakage at TT                       0.971 mW (1.005 mW before recovery)
 Static IR drop, worst rail          1.45% (10.1 mV)
 ==================================  =========================================
 

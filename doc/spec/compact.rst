@@ -196,23 +196,26 @@ Result
 ------
 
 The derivative's first layout with this floorplan (run compact-01 B)
-signs off with the sign-off command's whole run and every own script
-(run signoff-13). The figures are given below against the block's release
-layout.
+signed off in runs signoff-13 and signoff-14. Its layout with the spare
+grid above signs off with the sign-off command's whole run, the release
+bars and every own script (run signoff-15). The figures are given below
+against the block's release layout.
 
 ==================================  =================  =================
 Figure                              Block              Derivative
 ==================================  =================  =================
 Die                                 32,202 um2         26,757 um2
-Setup at SS, func (ps)              +25.3              +29.6
-Hold at FF (ps)                     +8.5               +6.9
-Power at TT, workload               37.40 mW           37.58 mW
+Setup at SS, func (ps)              +25.3              +20.8
+Hold at FF (ps)                     +8.5               +8.3
+Power at TT, workload               37.40 mW           37.59 mW
 IR drop, worst rail                 1.39%              1.45%
-SLVT, RVT                           4.8%, 77.9%        5.7%, 76.2%
-Each SRAM from its registers, SS    -2.7 to +8.0 ps    -5.9 to +1.6 ps
-Spares' reach, flip-flop / gate     22.5 / 19.4 um     22.6 / 18.9 um
+SLVT, RVT                           4.8%, 77.9%        5.9%, 77.5%
+Each SRAM from its registers, SS    -2.7 to +8.0 ps    -4.5 to +4.5 ps
+Spares, share of cell area          1.27%              1.04%
+Spares' reach, flip-flop / gate     22.5 / 19.4 um     21.8 / 17.8 um
 ==================================  =================  =================
 
-As at the block, the clock tree section's aims for the mean insertion
-(319 ps) and the skew (30 ps) are missed on the flow's extraction, at
-331.9 and 32.4 ps, while the sign-off command reads 333 ps and 29.9 ps.
+As at the block, the clock tree section's aim for the mean insertion
+(319 ps) is missed on the flow's extraction, at 327.0 ps, while its skew
+of 19.7 ps meets the 30 ps aim. The sign-off command reads 331 ps and
+20.9 ps.

@@ -14,68 +14,76 @@ a 2160p30 4:2:0 program. A compact derivative of the 1.125 GHz block lays
 out the same netlist in a 65% outline (die 26,757 um2, 17% less than the
 block's 32,202 um2), with its own floorplan, pin positions and views.
 
-This is release 1.4: the compact derivative joins the two grades, signed
-off with the same targets in its own outline and floorplan (specification,
-section Compact derivative). The block and the grade are the layouts of
-release 1.3, rebuilt byte for byte. Every layout holds spare cells, and
-`make eco` puts a netlist change onto a routed database with spare cells,
-metal and vias alone; a register that a change adds now joins its scan
-chain by metal.
+This is release 1.5: the compact derivative is laid out again with a
+spare grid fitted to its core (69 clusters, 1.04% of its standard-cell
+area), and the rehearsal of an engineering change on the core clock closes
+in all three configurations with its term on an early input. The block and
+the grade are the layouts of release 1.3, rebuilt byte for byte. Every
+layout holds spare cells, and `make eco` puts a netlist change onto a
+routed database with spare cells, metal and vias alone; a register that a
+change adds joins its scan chain by metal.
 
-![Routed layout of the compact derivative, run signoff-14](runs/signoff-14-compact.png)
+![Routed layout of the compact derivative, run signoff-15](runs/signoff-15-compact.png)
 
 The routed layouts of the block and the grade are `runs/signoff-12.png` and
-`runs/signoff-12-1200.png` (unchanged in 1.4).
+`runs/signoff-12-1200.png` (unchanged since 1.3).
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-figures of the three configurations from the release run of 1.4,
-signoff-14: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit `934ebe0` with an empty build folder, 205 minutes on 15
-cores. The sign-off command's whole run with the release bars gave SIGNOFF
-PASS for `tamega_alf`, `tamega_alf_1200` and `tamega_alf_compact` (30
-checks each, record 17 of 17), each frozen check passed (25 of 25), and
+figures of the three configurations from the release run of 1.5,
+signoff-15: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit `f9d2449` with an empty build folder, 108 minutes on 15 cores. It
+signed off the block and the grade and ran every own script of all three
+configurations, passing. Its sign-off command on the derivative was ended
+by the kernel for want of memory while a CI run and ECO sign-off runs went
+beside it, so a second clean checkout of the same commit, with an empty
+build folder, ran `make signoff SIGNOFF_ARGS=--release GRADES=compact` (48
+minutes). The sign-off command's whole run with the release bars gave
+SIGNOFF PASS for `tamega_alf`, `tamega_alf_1200` and `tamega_alf_compact`
+(30 checks each, record 17 of 17), each frozen check passed (25 of 25), and
 every own script passed in each configuration.
 The record check compared each configuration with the figures that its
-own layout recorded before (run signoff-13). The leakage before recovery
-comes from `make leakage-before` on the same layouts (signoff-12 for the
-block and the grade, signoff-13 for the derivative). The commits after
-`934ebe0` change the ECO stage (whose scan chain script the own scan shift
-script shares, rerun passing on all three layouts), the CI lanes,
-documents and run records, not the layouts. SRAM timing and power rest on typical-only views and are
+own layout recorded before (signoff-13 for the block and the grade, the
+recording run of signoff-15 for the derivative). The leakage before
+recovery comes from `make leakage-before` on the same layouts (signoff-12
+for the block and the grade, signoff-15 for the derivative). The commits
+after `f9d2449` change the project's equivalence run, which now proves each
+final netlist register by register against its synthesis before the proof
+from reset (both pass on the three final netlists, equiv-01), the ECO
+descriptions, documents and run records, not the layouts. SRAM timing and power rest on typical-only views and are
 estimates, and the IR drop rests on assumed feed points.
 
 | Target | Goal | 1.125 GHz block | 1.2 GHz grade | Compact derivative | State |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +25.3 ps (func), +6,604 ps (shift) | +25.4 ps, +6,665 ps | +29.6 ps, +6,638 ps | met |
-| Hold, also at FF | no violation | +8.5 ps at FF, +25.1 ps at SS | +7.7 ps, +24.3 ps | +6.9 ps, +22.6 ps | met |
+| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +25.3 ps (func), +6,604 ps (shift) | +25.4 ps, +6,665 ps | +20.8 ps, +6,569 ps | met |
+| Hold, also at FF | no violation | +8.5 ps at FF, +25.1 ps at SS | +7.7 ps, +24.3 ps | +8.3 ps, +26.6 ps | met |
 | Ring clock | 200 MHz, asynchronous | 5 ns, crossings check passed | the same | the same | met |
 | Setup and hold uncertainty | 27 ps and 10 ps | in the constraints, checked by the sdc check | the same | the same | met |
 | Port budgets | 360 ps in, 400 ps out, 2.5 ns ring | in the constraints, checked by the sdc check | the same, in absolute time | the same | met |
 | Modes | functional, scan shift at 100 MHz | both timed; 16 chains, 14,375 scan flip-flops, shift simulated | the same | the same | met |
-| Utilization | 54% at RTL freeze; 65% at the floorplan for the derivative | 54.42% at the floorplan, 54.86% with the spares (56.63% and 57.08% routed) | 54.54% (56.76% and 57.20% routed) | 65.61%, 66.02% with the spares (67.74% and 68.16% routed) | met |
+| Utilization | 54% at RTL freeze; 65% at the floorplan for the derivative | 54.42% at the floorplan, 54.86% with the spares (56.63% and 57.08% routed) | 54.54% (56.76% and 57.20% routed) | 65.61%, 66.05% with the spares (68.41% and 68.85% routed) | met |
 | Outline | 3:2, long side north; die at most 32,202 um2 (26,800 um2 for the derivative) | core 217.08 x 144.72 um, die 219.24 x 146.88 um (32,202 um2) | the same | core 197.64 x 131.76 um, die 199.80 x 133.92 um (26,757 um2) | met |
 | Pin order and macro placement | as released; the derivative's own positions | unchanged; abstract equal to release 1.2's | the same | the same order, sides and layers; own spans and macro places | met |
-| SLVT share | at most 35% | 4.8% | 6.6% | 5.7% | met |
-| RVT share | at least 30% | 77.9% | 75.1% | 76.2% | met |
+| SLVT share | at most 35% | 4.8% | 6.6% | 5.9% | met |
+| RVT share | at least 30% | 77.9% | 75.1% | 77.5% | met |
 | Static IR drop | at most 3% per rail | 1.39% (estimate) | 1.42% (estimate) | 1.45% (estimate) | met |
-| Clock path slew | 60 ps (specification) | 46.8 ps at SS | 47.1 ps at SS | 49.1 ps at SS | met |
-| SRAM clocks | each within 10 ps of its registers at SS | -2.7 to +8.0 ps | +0.5 to +6.2 ps | -5.9 to +1.6 ps | met |
+| Clock path slew | 60 ps (specification) | 46.8 ps at SS | 47.1 ps at SS | 46.9 ps at SS | met |
+| SRAM clocks | each within 10 ps of its registers at SS | -2.7 to +8.0 ps | +0.5 to +6.2 ps | -4.5 to +4.5 ps | met |
 | Throughput | at most 3000 cycles per 1000 samples | 3000 | 3000 | 3000 | met, no margin |
 | Result latency | at most 100,000 cycles | 46,224 at most over the bench runs (27,908 in the workload run) | the same | the same | met |
-| Power at TT, workload | at most 40.0 mW; 41.5 mW for the grade | 37.40 mW | 38.35 mW | 37.58 mW | met |
-| Standard cells' power | release 1.1's 16.17 mW plus the SRAM gates and spares (1.125 GHz) | 16.34 mW | 17.05 mW | 16.51 mW | open at 1.125 GHz (16.18 mW aimed, below) |
-| Leakage at TT | recorded before and after Vt recovery | 0.988 mW before, 0.966 mW after | 1.006 mW before, 0.982 mW after | 0.985 mW before, 0.971 mW after | met |
-| Spare cells | 1% to 2% of the standard-cell area, every register within a stated reach | 84 clusters, 1.27%; every register within 22.5 um of a spare flip-flop and 19.4 um of a spare gate (bound 25 um) | 84 clusters, 1.27%; 22.1 and 19.3 um | 65 clusters, 0.99%; 22.6 and 18.9 um | reach met; the derivative's share 0.01 points under 1% (below) |
-| Cells | about 50,000 (estimate) | 62,639 synthesized, 71,078 placed at L = 18 | 63,084 synthesized, 71,511 placed | the block's netlist, 70,778 placed | planned size corrected to about 62,000 |
+| Power at TT, workload | at most 40.0 mW; 41.5 mW for the grade | 37.40 mW | 38.35 mW | 37.59 mW | met |
+| Standard cells' power | release 1.1's 16.17 mW plus the SRAM gates and spares (1.125 GHz) | 16.34 mW | 17.05 mW | 16.52 mW | open at 1.125 GHz (16.18 mW aimed, below) |
+| Leakage at TT | recorded before and after Vt recovery | 0.988 mW before, 0.966 mW after | 1.006 mW before, 0.982 mW after | 1.005 mW before, 0.971 mW after | met |
+| Spare cells | 1% to 2% of the standard-cell area, every register within a stated reach | 84 clusters, 1.27%; every register within 22.5 um of a spare flip-flop and 19.4 um of a spare gate (bound 25 um) | 84 clusters, 1.27%; 22.1 and 19.3 um | 69 clusters, 1.04%; 21.8 and 17.8 um | met |
+| Cells | about 50,000 (estimate) | 62,639 synthesized, 71,078 placed at L = 18 | 63,084 synthesized, 71,511 placed | the block's netlist, 71,453 placed | planned size corrected to about 62,000 |
 | Coverage | 90% of lines and branches | 99.72% and 99.46% | the same | the same | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | the same | the same | met |
 
 The power at TT holds 16.5 mW that the specification's limits add for the
 seven SRAMs (the requirements' 3 mW and 1.5 mW, assumed for the IR
 analysis), on top of the SRAMs' own views (4.56 mW at 1.125 GHz, 4.80 mW
-at 1.2 GHz and 4.57 mW in the derivative). The block is flat and has one
+at 1.2 GHz and 4.56 mW in the derivative). The block is flat and has one
 level, so flat timing across a hierarchy does not apply: the sign-off
 command times the whole layout at once.
 
@@ -93,7 +101,7 @@ leakage recovery by threshold swaps on the routed database; the metal-only
 ECO stage with its base-layer, equivalence and scan checks; the hand-off
 views and the integration notes; the sign-off command's release run, SIGNOFF
 PASS, and the leakage stage's frozen check for all three configurations
-(signoff-14), with every own script passing.
+(signoff-15), with every own script passing.
 
 The compact derivative (specification, section Compact derivative;
 integration notes): the block's netlist in a 197.64 x 131.76 um core at
@@ -104,10 +112,18 @@ tightest global-route spot stood over the east line buffer under the
 sample bus's last pins, and three endpoints failed on the estimate; with
 the buffer between the two buses and no pin over it, none failed and the
 layout routed with no violation. It signed off on its first whole run
-(signoff-13) and again with the release bars (signoff-14).
+(signoff-13) and with the release bars (signoff-14). Its spare grid keeps
+the nominal column pitch and adds one line (11 by 9 points, 18.0 by
+14.6 um), which gives 69 clusters, 1.04% of the standard-cell area, with
+every register within 21.8 um of a spare flip-flop and 17.8 um of a spare
+gate; grids of 13 or 14 columns took more clusters but left registers over
+the line buffers beyond the reach at global placement (compact-02). The
+spare report now fails a share outside 1% to 2%, as it did on the
+nominal grid's 0.99%. The new layout signed off with its figures recorded
+and again with the release bars (signoff-15).
 
 Engineering changes (specification, section Engineering changes; integration
-notes; runs eco-01 and eco-02): `make eco ECO=eco/NAME [GRADE=1200|compact]`
+notes; runs eco-01 to eco-04 and equiv-01): `make eco ECO=eco/NAME [GRADE=1200|compact]`
 with `eco-base-layers`, `eco-equivalence`, `eco-timing`, `eco-scan-shift`,
 `eco-signoff` and `eco-check-faults`. A register that a change adds joins
 its scan chain by metal (`[[chain]]`), and `make eco-scan-shift` runs the
@@ -115,7 +131,9 @@ scan shift simulation on the change's netlist. The rehearsal
 `eco/ring_update_edge` (an added register bit and an added term in the
 ring's update decode) links its spare flip-flop into chain 15: scan shift,
 base layers and equivalence pass on both grades and on the derivative
-(eco-02). The second rehearsal,
+(eco-02), and the command's timing, layout, decks and frozen groups pass
+on the block and on the derivative's new layout, where the link holds
++35.8 and +27.7 ps at FF in the shift mode by the command (eco-04). The second rehearsal,
 `eco/esao_chroma_bands` (Cb and Cr held to at most 8 ESAO bands, an added
 term in the band choice's hold select), lies on `clk` paths with 31.0 to
 36.4 ps of setup slack at SS. On the select's late input, through an
@@ -125,6 +143,21 @@ decode, each configuration's own description keeps every choice register
 within 0.1 ps of its start slack, and setup and hold are met at SS and FF
 by the flow and by the command in all three configurations (eco-03).
 Neither rehearsal is applied to `rtl/` or to a released layout.
+
+Findings of the review of release 1.4:
+
+- The record of signoff-14 said that the extraction guard was not
+  measured on the layouts of 1.4, while this README gave it as measured
+  in signoff-13. The record now says that signoff-13 measured it on the
+  same layouts. On the derivative's new layout it is at most 2.60 ps
+  (signoff-15).
+- The core-clock rehearsal closes on the state decode input of the band
+  choice's select in every configuration, each description written from
+  its own netlist (eco-03). The clusters keep their x1 gates: on the late
+  input an x2 AO22 still missed by 17.3 ps (eco-02), and a cluster change
+  would redo every layout's base layers. Review rows 31 and 32 name eco-03.
+- The equivalence faults that ended with no answer now fail in seconds
+  (equiv-01), as described in the open list below.
 
 Findings of the review of release 1.3:
 
@@ -150,9 +183,11 @@ Releases, each named by the commit that its release run built:
   and the planned clock tree.
 - 1.4: `934ebe0` (signoff-14), the two grades of 1.3 and the compact
   derivative.
+- 1.5: `f9d2449` (signoff-15), the two grades of 1.3 and the compact
+  derivative with its spare grid fitted to its core.
 
 Open, and listed in the run records, the specification or `signoff/pending`
-(rows `cell-power` and `compact-spare-share`):
+(row `cell-power`):
 
 - The standard cells' power at 1.125 GHz is 16.34 mW, 0.16 mW over
   release 1.1's 16.17 mW with the SRAM gates (0.009 mW) and the spares
@@ -163,25 +198,29 @@ Open, and listed in the run records, the specification or `signoff/pending`
   (power-01), the tree plan (tree-01) and the release layout (signoff-12);
   the tree still moves by about 0.1 mW with the placement. At 1.2 GHz the
   standard cells fell from 17.48 to 17.05 mW.
-- The derivative's 65 spare clusters are 0.99% of its standard-cell area,
-  under the 1% floor of the goal, while every register is within the
-  reach. Its grid keeps the block's nominal pitch, and the large macros
-  cover a quarter of its core, where grid points take no cluster. A finer
-  pitch (about 16 by 14 um, some 80 clusters) was not tried.
+- Release 1.5 was signed off by two release runs of the same commit: the
+  first signed off the block and the grade, and its sign-off command on
+  the derivative was ended for want of memory; the second signed off the
+  derivative alone (signoff-15).
+- The derivative's spare share is met with 0.04 points to spare (1.04%);
+  grids that take more clusters left registers beyond the reach at global
+  placement (compact-02).
 - Two aims of the tree plan are missed: the mean insertion at SS is 328 ps
-  (block) and 331.9 ps (derivative) in the flow against 319 ps, and the
-  skew at the flip-flops is 33.7 ps (grade) and 32.4 ps (derivative)
-  against 30 ps (33.3 and 29.9 ps by the command). No check bounds either,
-  and the command's clock and slack checks pass.
-- Hold at FF is +7.7 ps in the grade and +6.9 ps in the derivative by the
-  command, under the flow's 8 ps repair margin, though met.
+  (block) and 327.0 ps (derivative) in the flow against 319 ps, and the
+  skew at the flip-flops is 33.7 ps in the grade against 30 ps (33.3 ps by
+  the command); the derivative's new layout meets the skew aim (19.7 ps in
+  the flow, 20.9 ps by the command). No check bounds either, and the
+  command's clock and slack checks pass.
+- Hold at FF is +7.7 ps in the grade by the command, under the flow's 8 ps
+  repair margin, though met.
 - The throughput goal is met exactly (3000 cycles per 1000 samples), with
   no margin, in every configuration.
 - The leakage stage judges only the worst slack of each mode and corner,
-  with a 7 ps guard for its extraction. Measured again on the three
-  layouts of 1.4 (`make extraction-guard`, signoff-13), the stage reads at
-  most 5.19 ps better than the command's parasitics (the derivative at FF),
-  so the guard holds with 1.8 ps to spare.
+  with a 7 ps guard for its extraction. Measured on the block's and the
+  grade's layouts (`make extraction-guard`, signoff-13) and on the
+  derivative's new layout (signoff-15), the stage reads at most 5.16 ps
+  better than the command's parasitics (the grade at FF), so the guard
+  holds with 1.8 ps to spare.
 - One mutant survives (a step limit of the fold stuck at 1), which the
   verification section of the specification argues is equivalent.
 - The sign-off command's rtl check rests 701 of its 43,977 compare
@@ -194,11 +233,13 @@ Open, and listed in the run records, the specification or `signoff/pending`
   budget) and on the function fault of `esao_chroma_bands` (eco-02). The
   proof register by register fails both in seconds, so
   `make final-equivalence-faults` and `make eco-check-faults` see every
-  fault fail (equiv-01).
+  fault fail (equiv-01). The proof register by register shows only that
+  the layout kept what synthesis built; equality with the RTL still rests
+  on the proof from reset.
 - The rehearsals' testbench and four-state runs were not made on the
   patched RTL, the command was not run on `ring_update_edge` with its
-  scan link, and the power and IR checks of `esao_chroma_bands` could
-  not run on any configuration, as the bench's
+  scan link on the 1.2 GHz grade, and the power and IR checks of
+  `esao_chroma_bands` could not run on any configuration, as the bench's
   workload fails on a function that the reference model does not have.
 - An ECO description names pins of the layout it was written for (repair
   buffers among them), so each configuration needs its own.
@@ -218,8 +259,8 @@ command's lock, design, bench, coverage and mutant checks, and then, for
 every configuration side by side, the flow through global placement with
 its checks (the spare clusters among them), the equivalence proof and the
 early sign-off; the block's netlist, which the derivative lays out, is
-synthesized first. It took 15.2 minutes on 15 cores beside the release
-run's last sign-off command (commit `030ca71`, a clean clone with an empty
+synthesized first. It took 9.9 minutes on 15 cores beside a release run
+and ECO sign-off runs (commit `29e1209`, a clean clone with an empty
 HOME).
 
 `GRADE` selects the configuration of every flow target: `GRADE=1125` (the
@@ -242,8 +283,8 @@ and `build/signoff_scripts.log`, and the last lines name each
 configuration with what failed in it. `make signoff-grade GRADE=compact`
 judges one configuration alone; `GRADES="1125 compact"` limits
 `make signoff` and `make ci` to those named. A whole run of one
-configuration took 85 to 94 minutes on 7 or 8 cores (signoff-06,
-signoff-13); the release run of 1.3 took 125 minutes for two grades
+configuration took 45 to 94 minutes on 7 or 8 cores (signoff-06,
+signoff-13, signoff-15); the release run of 1.3 took 125 minutes for two grades
 (signoff-12). For the release bars, `make signoff SIGNOFF_ARGS=--release`.
 `make leakage-before` builds a configuration's layout without threshold
 swaps and has the sign-off command power it, for the leakage before
