@@ -259,9 +259,8 @@ command's lock, design, bench, coverage and mutant checks, and then, for
 every configuration side by side, the flow through global placement with
 its checks (the spare clusters among them), the equivalence proof and the
 early sign-off; the block's netlist, which the derivative lays out, is
-synthesized first. It took 9.9 minutes on 15 cores beside a release run
-and ECO sign-off runs (commit `29e1209`, a clean clone with an empty
-HOME).
+synthesized first. It took 9.1 minutes on 15 cores with nothing beside
+it (commit `c408fa4`, a clean clone with an empty HOME).
 
 `GRADE` selects the configuration of every flow target: `GRADE=1125` (the
 default) builds the 1.125 GHz block into `build/flow`, `GRADE=1200` the
