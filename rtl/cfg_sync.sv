@@ -282,6 +282,20 @@ module cfg_sync (
     end
   end
 
+  // Registers start unknown, so the assertion waits for the first ring reset
+  logic status_assert_armed = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      status_assert_armed <= 1'b1;
+    end
+  end
+
+  // Each copy takes a hold that has not changed since the two synchronizer
+  // edges before it
+  a_status_settled : assert property (@(posedge ring_clk) disable iff (ring_rst || !status_assert_armed)
+    status_capture |-> $stable(status_hold) && $past($stable(status_hold)));
+
   // --------------------------------------------------------------------------
   // Core side
   // --------------------------------------------------------------------------
