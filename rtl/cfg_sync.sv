@@ -46,10 +46,8 @@ module cfg_sync (
   logic        status_enable;
   logic        status_clk;
   logic        status_request_core;
-  logic        status_armed;
   logic        status_acknowledge;
   logic        status_load;
-  logic        status_drain;
   logic [23:0] status_hold;
   logic        status_hold_clk;
 
@@ -251,9 +249,7 @@ module cfg_sync (
     .q   (status_ack_ring)
   );
 
-  // The request runs without pause. The core answers within one ring_clk
-  // period, which keeps each copy clear of a change of the hold even where a
-  // reset has left the loop running at a shorter period.
+  // The request runs without pause, so a copy follows each load.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       status_request <= 1'b0;
@@ -307,39 +303,25 @@ module cfg_sync (
     .q   (status_request_core)
   );
 
-  // This side holds the data, so core_rst clears the acknowledge rather than
-  // setting it: a set acknowledge could answer a request that the ring raises
-  // during the reset while the hold is still to be loaded. After core_rst the
-  // hold is loaded only for a request seen rising, and a request that stands
-  // at the end of the reset is answered with the hold as it is.
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      status_armed <= 1'b0;
-    end else if (~status_request_core) begin
-      status_armed <= 1'b1;
-    end
-  end
-
-  assign status_load  = status_request_core & status_armed & ~status_acknowledge;
-  assign status_drain = status_request_core & ~status_armed & ~status_acknowledge;
+  // core_rst leaves the status handshake alone, so the ring never sees an
+  // acknowledge that a reset cut short and its copies stay in step. The hold
+  // takes the counts as they are, cleared or not.
+  assign status_load = status_request_core & ~status_acknowledge;
 
   // The ring reset view sets the acknowledge, as on the configuration side.
   // The ring loads no copy while it is in reset, and an answer to a request
   // that the ring reset cut short then merges into the set acknowledge.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      status_acknowledge <= 1'b0;
-    end else if (ring_reset_core) begin
+    if (ring_reset_core) begin
       status_acknowledge <= 1'b1;
-    end else if (status_load | status_drain) begin
+    end else if (status_load) begin
       status_acknowledge <= 1'b1;
     end else if (~status_request_core) begin
       status_acknowledge <= 1'b0;
     end
   end
 
-  // The hold has no reset, and its gate leaves out core_rst because a load
-  // during the reset could change it under a copy in the ring.
+  // No reset: the ring copies the hold only behind a load.
   clock_gate u_status_hold_gate (
     .clk     (clk),
     .enable  (status_load),
