@@ -7,6 +7,7 @@ import unittest
 from fractions import Fraction
 
 from model import tamega_model as tm
+from model import window_schedule as ws
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -295,6 +296,36 @@ class StreamTest(unittest.TestCase):
         model.run(stream, [SMALL] * 300)
         self.assertEqual(model.tag_errors, 255)
         self.assertEqual(len(model.results), 300)
+
+
+# ----------------------------------------------------------------------------
+# Window schedule
+# ----------------------------------------------------------------------------
+
+
+class WindowScheduleTest(unittest.TestCase):
+
+    def check_full_ctus(self, lanes):
+        for width, height in ((192, 128), (192, 144)):
+            model, bubbles, figure = ws.run(width, height, lanes)
+            self.assertEqual(model.collisions, 0)
+            self.assertLessEqual(model.max_rows, ws.ROW_SLOTS)
+            self.assertLessEqual(model.max_orig, ws.ORIG_SLOTS)
+            self.assertEqual(figure, 54000.0 / lanes, (width, height))
+            self.assertEqual(bubbles, 0, (width, height))
+
+    def test_full_ctus_at_18_lanes(self):
+        self.check_full_ctus(18)
+
+    def test_full_ctus_at_27_lanes(self):
+        self.check_full_ctus(27)
+
+    def test_edge_ctus_finish(self):
+        for lanes in ws.LANE_COUNTS:
+            for width, height in ((200, 136), (8, 8)):
+                model, bubbles, figure = ws.run(width, height, lanes)
+                self.assertEqual(model.collisions, 0)
+                self.assertEqual(len(model.pops), sum(f[1] * f[2] for f in ws.picture_frames(width, height)))
 
 
 if __name__ == "__main__":

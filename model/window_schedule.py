@@ -19,9 +19,25 @@ ORIG_BASE      = (ROW_SLOTS // 2) * SLOT_WORDS
 MACRO_WORDS    = 128
 READS_PER_UNIT = 4
 READ_LATENCY   = 3
-SAMPLE_PERIOD  = 3
 PREP_CYCLES    = 4
 QUEUE_DEPTH    = 2
+LANE_COUNTS    = (18, 27)
+
+
+# ----------------------------------------------------------------------------
+# Sizing from the lane count
+# ----------------------------------------------------------------------------
+
+def sample_period(lanes):
+    return 54 // lanes
+
+
+def fifo_storage(lanes):
+    return 4
+
+
+def goal(lanes):
+    return 54000.0 / lanes
 
 
 def words_per_row(width):
@@ -77,10 +93,11 @@ def picture_beats(width, height):
 
 class WindowModel:
 
-    def __init__(self, beats, fifo_storage):
+    def __init__(self, beats, lanes, storage):
         self.beats = beats
-        self.capacity = fifo_storage + 1
-        self.storage_depth = fifo_storage
+        self.period = sample_period(lanes)
+        self.capacity = storage + 1
+        self.storage_depth = storage
         self.cycle = 0
         self.source = 0
         self.accept_cycle = [None] * len(beats)
@@ -138,7 +155,7 @@ class WindowModel:
         n = self.cycle
 
         # lanes, popping in the last cycle of every sample period
-        pop = self.head_valid and n % SAMPLE_PERIOD == SAMPLE_PERIOD - 1
+        pop = self.head_valid and n % self.period == self.period - 1
 
         # stepper
         emit_now = self.cur_valid and self.cur_mask[self.step_index]
@@ -327,16 +344,18 @@ class WindowModel:
 # Runs
 # ----------------------------------------------------------------------------
 
-def run(width, height, fifo_storage, limit=None):
+def run(width, height, lanes, storage=None, limit=None):
     beats = picture_beats(width, height)
-    model = WindowModel(beats, fifo_storage)
+    if storage is None:
+        storage = fifo_storage(lanes)
+    model = WindowModel(beats, lanes, storage)
     total = sum(f[1] * f[2] for f in picture_frames(width, height))
     limit = limit or total * 4 + 100000
     while len(model.pops) < total and model.cycle < limit:
         model.tick()
     if len(model.pops) < total:
         raise AssertionError('%dx%d: only %d of %d centres popped' % (width, height, len(model.pops), total))
-    bubbles = sum(b - a - SAMPLE_PERIOD for a, b in zip(model.pops, model.pops[1:]))
+    bubbles = sum(b - a - model.period for a, b in zip(model.pops, model.pops[1:]))
     ctu_first = []
     seen = set()
     for index, beat in enumerate(beats):
@@ -405,10 +424,56 @@ SIZES = [
 ]
 
 
-def main():
+def report(lanes, storage, sweep, sizing):
     global ROW_SLOTS, ORIG_SLOTS
+    status = 0
+    rows = []
+    for width, height, note in SIZES:
+        model, bubbles, figure = run(width, height, lanes, storage)
+        full = note.startswith('full CTUs')
+        if model.collisions or (full and (bubbles or figure != goal(lanes))):
+            status = 1
+        rows.append(('%dx%d' % (width, height), note, bubbles,
+                     '%.1f' % figure if figure is not None else '-',
+                     model.max_rows, model.max_orig, model.max_stored,
+                     '%.2f' % ((model.reads[0] + model.writes[0]) / model.cycle),
+                     '%.2f' % ((model.reads[1] + model.writes[1]) / model.cycle)))
+    table('Runs at L = %d (%d cycles a sample) with %d FIFO entries' % (lanes, sample_period(lanes), storage + 1),
+          ['picture', 'case', 'bubble cycles', 'cycles/1000', 'row slots', 'orig slots',
+           'stored', 'macro 0 busy', 'macro 1 busy'], rows)
+    if status:
+        print('L = %d: full CTUs must give %.1f cycles per 1000 centres with no bubble and no collision' % (lanes, goal(lanes)))
+        print()
+
+    if sweep:
+        rows = []
+        for depth in range(1, fifo_storage(lanes) + 3):
+            row = [depth + 1]
+            for width, height in [(192, 128), (200, 136)]:
+                model, bubbles, figure = run(width, height, lanes, depth)
+                row += [bubbles, '%.1f' % figure]
+            rows.append(tuple(row))
+        table('FIFO depth at L = %d' % lanes,
+              ['entries', '192x128 bubbles', 'cycles/1000', '200x136 bubbles', 'cycles/1000'], rows)
+
+    if sizing:
+        rows = []
+        for row_slots, orig_slots in [(14, 6), (12, 6), (14, 4)]:
+            ROW_SLOTS, ORIG_SLOTS = row_slots, orig_slots
+            model, bubbles, figure = run(192, 128, lanes, storage)
+            rows.append((row_slots, orig_slots, bubbles, '%.1f' % figure))
+        ROW_SLOTS, ORIG_SLOTS = 14, 6
+        table('Slot counts at L = %d, 192x128, %d FIFO entries' % (lanes, storage + 1),
+              ['row slots', 'orig slots', 'bubble cycles', 'cycles/1000'], rows)
+
+    return status
+
+
+def main():
     parser = argparse.ArgumentParser(description='Window line buffer cycle model')
-    parser.add_argument('--fifo', type=int, default=4, help='FIFO storage entries behind the head register')
+    parser.add_argument('--lanes', type=int, nargs='+', choices=LANE_COUNTS, default=list(LANE_COUNTS),
+                        help='lane counts L to run')
+    parser.add_argument('--fifo', type=int, help='FIFO storage entries behind the head register (default from L)')
     parser.add_argument('--sweep', action='store_true', help='sweep the FIFO depth')
     parser.add_argument('--sizing', action='store_true', help='compare fewer row and orig slots')
     args = parser.parse_args()
@@ -422,40 +487,9 @@ def main():
     table('Access schedule of one word column at full rate',
           ['cycle', 'macro of the base slot', 'other macro'], access_schedule())
 
-    rows = []
-    for width, height, note in SIZES:
-        model, bubbles, figure = run(width, height, args.fifo)
-        full = note.startswith('full CTUs')
-        if model.collisions or (full and (bubbles or figure != 3000.0)):
-            status = 1
-        rows.append(('%dx%d' % (width, height), note, bubbles,
-                     '%.1f' % figure if figure is not None else '-',
-                     model.max_rows, model.max_orig, model.max_stored,
-                     '%.2f' % ((model.reads[0] + model.writes[0]) / model.cycle),
-                     '%.2f' % ((model.reads[1] + model.writes[1]) / model.cycle)))
-    table('Runs with %d FIFO entries' % (args.fifo + 1),
-          ['picture', 'case', 'bubble cycles', 'cycles/1000', 'row slots', 'orig slots',
-           'stored', 'macro 0 busy', 'macro 1 busy'], rows)
-
-    if args.sweep:
-        rows = []
-        for depth in range(1, 7):
-            row = [depth + 1]
-            for width, height in [(192, 128), (200, 136)]:
-                model, bubbles, figure = run(width, height, depth)
-                row += [bubbles, '%.1f' % figure]
-            rows.append(tuple(row))
-        table('FIFO depth', ['entries', '192x128 bubbles', 'cycles/1000', '200x136 bubbles', 'cycles/1000'], rows)
-
-    if args.sizing:
-        rows = []
-        for row_slots, orig_slots in [(14, 6), (12, 6), (14, 4)]:
-            ROW_SLOTS, ORIG_SLOTS = row_slots, orig_slots
-            model, bubbles, figure = run(192, 128, args.fifo)
-            rows.append((row_slots, orig_slots, bubbles, '%.1f' % figure))
-        ROW_SLOTS, ORIG_SLOTS = 14, 6
-        table('Slot counts, 192x128, %d FIFO entries' % (args.fifo + 1),
-              ['row slots', 'orig slots', 'bubble cycles', 'cycles/1000'], rows)
+    for lanes in args.lanes:
+        storage = args.fifo if args.fifo is not None else fifo_storage(lanes)
+        status |= report(lanes, storage, args.sweep, args.sizing)
 
     print('FAIL' if status else 'PASS')
     return status
