@@ -33,7 +33,11 @@ def sample_period(lanes):
 
 
 def fifo_storage(lanes):
-    return 4
+    return 7 if sample_period(lanes) == 2 else 4
+
+
+def take_at_grant(lanes):
+    return sample_period(lanes) == 2
 
 
 def goal(lanes):
@@ -96,6 +100,7 @@ class WindowModel:
     def __init__(self, beats, lanes, storage):
         self.beats = beats
         self.period = sample_period(lanes)
+        self.take_at_grant = take_at_grant(lanes)
         self.capacity = storage + 1
         self.storage_depth = storage
         self.cycle = 0
@@ -194,7 +199,8 @@ class WindowModel:
                     take = False
             if beat['frame_first'] and self.desc_pending is not None:
                 take = False
-            if beat['emit'] and self.write_queue:
+            queue_free = not self.write_queue or (self.take_at_grant and write and len(self.write_queue) == 1)
+            if beat['emit'] and not queue_free:
                 take = False
 
         # checker
@@ -344,11 +350,13 @@ class WindowModel:
 # Runs
 # ----------------------------------------------------------------------------
 
-def run(width, height, lanes, storage=None, limit=None):
+def run(width, height, lanes, storage=None, grant=None, limit=None):
     beats = picture_beats(width, height)
     if storage is None:
         storage = fifo_storage(lanes)
     model = WindowModel(beats, lanes, storage)
+    if grant is not None:
+        model.take_at_grant = grant
     total = sum(f[1] * f[2] for f in picture_frames(width, height))
     limit = limit or total * 4 + 100000
     while len(model.pops) < total and model.cycle < limit:
@@ -458,13 +466,17 @@ def report(lanes, storage, sweep, sizing):
 
     if sizing:
         rows = []
-        for row_slots, orig_slots in [(14, 6), (12, 6), (14, 4)]:
+        grant = take_at_grant(lanes)
+        cases = [(14, 6, grant), (12, 6, grant), (14, 4, grant)]
+        if grant:
+            cases.append((14, 6, False))
+        for row_slots, orig_slots, at_grant in cases:
             ROW_SLOTS, ORIG_SLOTS = row_slots, orig_slots
-            model, bubbles, figure = run(192, 128, lanes, storage)
-            rows.append((row_slots, orig_slots, bubbles, '%.1f' % figure))
+            model, bubbles, figure = run(192, 128, lanes, storage, at_grant)
+            rows.append((row_slots, orig_slots, 'yes' if at_grant else 'no', bubbles, '%.1f' % figure))
         ROW_SLOTS, ORIG_SLOTS = 14, 6
-        table('Slot counts at L = %d, 192x128, %d FIFO entries' % (lanes, storage + 1),
-              ['row slots', 'orig slots', 'bubble cycles', 'cycles/1000'], rows)
+        table('Slot counts and packer rule at L = %d, 192x128, %d FIFO entries' % (lanes, storage + 1),
+              ['row slots', 'orig slots', 'take at grant', 'bubble cycles', 'cycles/1000'], rows)
 
     return status
 

@@ -2,7 +2,9 @@
 // win.sv  Line buffers, 7x7 window and tap FIFO
 // ============================================================================
 
-module win (
+module win #(
+  parameter int L = 18
+) (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        scan_en,
@@ -36,6 +38,12 @@ module win (
   output logic        tap_pic_last
 );
 
+  // Sizes that follow the sample period of 54/L cycles. At two cycles a
+  // sample the ten steps without a centre at a chroma row change take five
+  // pops, so the FIFO keeps seven entries behind its head instead of four.
+  localparam int PERIOD     = 54 / L;
+  localparam int FIFO_DEPTH = (PERIOD == 2) ? 7 : 4;
+
   logic rst;
 
   assign rst = core_rst | flush;
@@ -57,7 +65,9 @@ module win (
   logic [59:0] write_data;
   logic        write_grant;
 
-  win_pack u_win_pack (
+  win_pack #(
+    .PERIOD (PERIOD)
+  ) u_win_pack (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -305,7 +315,8 @@ module win (
   );
 
   win_fifo #(
-    .WIDTH (134)
+    .WIDTH (134),
+    .DEPTH (FIFO_DEPTH)
   ) u_win_fifo (
     .clk         (clk),
     .rst         (rst),

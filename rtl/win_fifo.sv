@@ -3,7 +3,8 @@
 // ============================================================================
 
 module win_fifo #(
-  parameter int WIDTH = 134
+  parameter int WIDTH = 134,
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -19,9 +20,8 @@ module win_fifo #(
   input  logic             pop
 );
 
-  localparam int DEPTH      = 4;
-  localparam int COUNT_BITS = 3;
-  localparam int INDEX_BITS = 2;
+  localparam int COUNT_BITS = $clog2(DEPTH + 2);
+  localparam int INDEX_BITS = $clog2(DEPTH);
 
   // --------------------------------------------------------------------------
   // Credit

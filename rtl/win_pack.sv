@@ -2,7 +2,9 @@
 // win_pack.sv  Beat packing into line buffer words
 // ============================================================================
 
-module win_pack (
+module win_pack #(
+  parameter int PERIOD = 3
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -44,14 +46,26 @@ module win_pack (
   logic take;
   logic emit;
   logic queue_empty;
+  logic queue_free;
   logic pending_deblocked;
   logic pending_orig;
 
   assign queue_empty = ~pending_deblocked & ~pending_orig;
   assign emit        = (beat_phase != 2'd0) | beat_row_last;
+
+  // At two cycles a sample a word is also taken in the cycle that grants the
+  // last write of the word before it. Rows are then written as fast as the
+  // macros are free, so the first seven rows of the next frame are in place
+  // when the window reaches that frame.
+  if (PERIOD == 2) begin : g_take_at_grant
+    assign queue_free = queue_empty | (write_grant & (pending_deblocked ^ pending_orig));
+  end else begin : g_take_when_empty
+    assign queue_free = queue_empty;
+  end
+
   assign beat_ready  = (~beat_row_first | (row_slot_free & (~beat_interior | orig_slot_free)))
                        & (~beat_frame_first | desc_free)
-                       & (~emit | queue_empty);
+                       & (~emit | queue_free);
   assign take        = beat_valid & beat_ready;
   assign row_start   = take & beat_row_first;
   assign orig_start  = take & beat_row_first & beat_interior;
@@ -199,7 +213,7 @@ module win_pack (
 
   // Original samples go to the macro of their row, beside the three odd rows
   assert property (@(posedge clk) disable iff (rst || !assert_armed) orig_start |-> (next_orig_slot[0] != next_slot[0]));
-  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(take && emit && !queue_empty));
+  assert property (@(posedge clk) disable iff (rst || !assert_armed) !(take && emit && !queue_free));
   assert property (@(posedge clk) disable iff (rst || !assert_armed) !(write_grant && !write_request));
   assert property (@(posedge clk) disable iff (rst || !assert_armed) !(take && emit && beat_row_first));
 
