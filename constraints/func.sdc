@@ -5,6 +5,5 @@
 set mode             func
 set clk_period       889
 set ring_clk_period  5000
-set scan_en_value    0
 
 source [file join [file dirname [info script]] tamega_alf.sdc]

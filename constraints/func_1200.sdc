@@ -8,6 +8,5 @@
 set mode             func
 set clk_period       833
 set ring_clk_period  5000
-set scan_en_value    0
 
 source [file join [file dirname [info script]] tamega_alf.sdc]

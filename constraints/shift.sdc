@@ -5,6 +5,5 @@
 set mode             shift
 set clk_period       10000
 set ring_clk_period  10000
-set scan_en_value    1
 
 source [file join [file dirname [info script]] tamega_alf.sdc]

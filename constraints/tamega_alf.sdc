@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Times in ps, loads in fF. The mode file sets mode, clk_period,
-# ring_clk_period and scan_en_value before it sources this file.
+# and ring_clk_period before it sources this file.
 
 # ----------------------------------------------------------------------------
 # Core clock
@@ -33,8 +33,12 @@ set_max_transition -clock_path 60 [all_clocks]
 # ----------------------------------------------------------------------------
 
 # scan_en selects the scan input of every flip-flop and opens every clock
-# gate, so the mode fixes it: 0 for functional timing, 1 for shift.
-set_case_analysis $scan_en_value [get_ports scan_en]
+# gate. Functional timing holds it at 0. In shift mode it is left free, so
+# that its own tree is timed against the shift clocks with its port budget,
+# together with the shift paths and the capture paths between the shifts.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -81,12 +85,11 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_outside -max 400 $core_outputs
   set_output_delay {*}$core_outside -min 0   $core_outputs
 } else {
+  # The tester holds the functional ports still during shift, and the capture
+  # cycles between the shifts take them at the shift period, so they are timed
+  # against clk with no budget.
   set_input_delay  {*}$core_outside 0 $core_inputs
   set_output_delay {*}$core_outside 0 $core_outputs
-  # The tester holds the functional ports still during shift, so their paths
-  # carry no data and one shift period bounds them.
-  set_max_delay $clk_period -ignore_clock_latency -from $core_inputs
-  set_max_delay $clk_period -ignore_clock_latency -to $core_outputs
 }
 
 # ----------------------------------------------------------------------------
@@ -102,12 +105,10 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_outside -max 2500 $ring_outputs
   set_output_delay {*}$ring_outside -min 0    $ring_outputs
 } else {
+  # The ring is idle during shift, and the capture cycles take its ports at
+  # the shift period, so they are timed against ring_clk with no budget.
   set_input_delay  {*}$ring_outside 0 $ring_inputs
   set_output_delay {*}$ring_outside 0 $ring_outputs
-  # The ring is idle during shift, so its port paths carry no data and one
-  # shift period bounds them.
-  set_max_delay $ring_clk_period -ignore_clock_latency -from $ring_inputs
-  set_max_delay $ring_clk_period -ignore_clock_latency -to $ring_outputs
 }
 
 # ----------------------------------------------------------------------------
@@ -130,6 +131,8 @@ if {$mode eq "shift"} {
 
   set_input_delay  {*}$core_outside -max $scan_core_delay [get_ports scan_en]
   set_input_delay  {*}$core_outside -min 0                [get_ports scan_en]
+  set_input_delay  {*}$ring_outside -max $scan_ring_delay [get_ports scan_en] -add_delay
+  set_input_delay  {*}$ring_outside -min 0                [get_ports scan_en] -add_delay
   set_input_delay  {*}$core_outside -max $scan_core_delay $scan_core_inputs
   set_input_delay  {*}$core_outside -min 0                $scan_core_inputs
   set_output_delay {*}$core_outside -max $scan_core_delay $scan_core_outputs
@@ -187,8 +190,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Core to ring: the status and the acknowledge are held while the request
-# they answer is high, and the ring samples them behind its own two-stage
-# synchronizer, so hold is not checked and one ring period bounds them.
+# Core to ring: the status hold changes only at a load, which raises the
+# acknowledge, and the ring copies it no earlier than the third ring edge
+# after the load, after either reset too. Hold is not checked, and one ring
+# period bounds the hold and the acknowledge, a period inside that margin.
 set_max_delay $ring_clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -81,8 +81,12 @@ interface document.
 Modes
 -----
 
-The two sign-off modes are ``func`` (``scan_en`` at 0) and ``shift``
-(``scan_en`` at 1, both clocks at 100 MHz). Every port budget names its mode.
+The two sign-off modes are ``func`` (``scan_en`` held at 0) and ``shift``
+(both clocks at 100 MHz). Every port budget names its mode. In ``shift``
+``scan_en`` is not held: it is timed against both clocks with the 3 ns input
+delay of the scan ports, so its buffer tree to every scan flip-flop and to
+the clock gates' test enables is timed, as are the shift paths and the
+capture cycles between the shifts.
 
 Data flow
 =========

@@ -55,22 +55,20 @@ sources.VSS = [
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# Resets in functional mode: each raw reset reaches only the first stages of
-# its two-stage synchronizers.
+# Resets: each raw reset reaches only the first stages of its two-stage
+# synchronizers, in functional mode and in shift mode, whose capture cycles
+# between the shifts run the functional paths.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "rst_n is asserted asynchronously and released through u_core_reset.u_rst_sync"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "ring_rst_n is released through u_ring_reset.u_ring_rst_sync on ring_clk and u_cfg_sync.u_ring_rst_sync on clk"
-
-# Shift mode needs no entry of its own: the crossing search leaves out a
-# mode that only shifts the chains, and an entry there matches nothing.
 
 # Configuration handshake, ring to core: the request and the acknowledge
 # cross through two-stage synchronizers, and the transfer register is held
@@ -107,7 +105,7 @@ reason = "status acknowledge, clk to ring_clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_sync.status_hold"]
-reason = "status hold register held while the acknowledge stands, copied after the synchronized acknowledge"
+reason = "status hold register loaded only with the acknowledge's rise and copied no earlier than the third ring_clk edge after it, after either reset too"
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions
