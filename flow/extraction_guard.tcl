@@ -4,10 +4,11 @@
 
 # Times the routed database once with the leakage stage's extraction and
 # once with the sign-off command's parasitics of the final layout, at one
-# corner in functional mode, and compares the setup slack endpoint by
-# endpoint (sign-off less stage). The stage may rate a path safe by at most
-# its guard, so the check fails when the stage reads more than GUARD_PS of
-# slack above the command's at any endpoint near the worst.
+# corner in functional mode, and compares the setup and the hold slack
+# endpoint by endpoint (sign-off less stage). The stage may rate a path safe
+# by at most its guard, so the check fails when the stage reads more than
+# GUARD_PS of slack above the command's at any endpoint near the worst, on
+# either side.
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
@@ -19,9 +20,9 @@ set window  $::env(GUARD_WINDOW_PS)
 # Endpoint slacks under one set of parasitics
 # ----------------------------------------------------------------------------
 
-proc endpoint_slacks {floor} {
+proc endpoint_slacks {delay floor} {
   set slacks [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 \
                   -endpoint_path_count 1 -slack_max $floor] {
     dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
@@ -31,39 +32,57 @@ proc endpoint_slacks {floor} {
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
 read_constraints
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
-set stage_worst [worst_slack -max]
-set stage [endpoint_slacks [expr {$stage_worst + $window}]]
+
+set sides {setup max hold min}
+set stage [dict create]
+foreach {side delay} $sides {
+  set worst [worst_slack -$delay]
+  dict set stage $side worst $worst
+  dict set stage $side slacks [endpoint_slacks $delay [expr {$worst + $window}]]
+}
 
 read_spef $::env(SIGNOFF_SPEF)
-set signoff_worst [worst_slack -max]
-set signoff [endpoint_slacks [expr {$signoff_worst + $window}]]
+set signoff [dict create]
+foreach {side delay} $sides {
+  set worst [worst_slack -$delay]
+  dict set signoff $side worst $worst
+  dict set signoff $side slacks [endpoint_slacks $delay [expr {$worst + $window}]]
+}
 
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
 
-set differences {}
-dict for {endpoint slack} $stage {
-  if {[dict exists $signoff $endpoint]} {
-    lappend differences [expr {[dict get $signoff $endpoint] - $slack}]
-  }
-}
-if {[llength $differences] == 0} {
-  error "extraction_guard: no endpoint is near the worst under both extractions"
-}
-set differences [lsort -real $differences]
-set count [llength $differences]
 proc quantile {values fraction} {
   return [lindex $values [expr {int(floor($fraction * ([llength $values] - 1)))}]]
 }
-set lowest [lindex $differences 0]
-puts [format "GUARD corner %s worst_stage %.2f worst_signoff %.2f common %d signoff-stage min %.2f p1 %.2f median %.2f max %.2f" \
-  $::env(CORNERS) $stage_worst $signoff_worst $count $lowest \
-  [quantile $differences 0.01] [quantile $differences 0.5] [lindex $differences end]]
-if {-$lowest > $guard} {
-  puts [format "GUARD FAIL the stage reads up to %.2f ps more slack than sign-off, over its guard of %.1f ps" \
-    [expr {-$lowest}] $guard]
+
+set failed 0
+foreach {side delay} $sides {
+  set signoff_slacks [dict get $signoff $side slacks]
+  set differences {}
+  dict for {endpoint slack} [dict get $stage $side slacks] {
+    if {[dict exists $signoff_slacks $endpoint]} {
+      lappend differences [expr {[dict get $signoff_slacks $endpoint] - $slack}]
+    }
+  }
+  if {[llength $differences] == 0} {
+    error "extraction_guard: no $side endpoint is near the worst under both extractions"
+  }
+  set differences [lsort -real $differences]
+  set lowest [lindex $differences 0]
+  puts [format "GUARD corner %s %s worst_stage %.2f worst_signoff %.2f common %d signoff-stage min %.2f p1 %.2f median %.2f max %.2f" \
+    $::env(CORNERS) $side [dict get $stage $side worst] [dict get $signoff $side worst] [llength $differences] $lowest \
+    [quantile $differences 0.01] [quantile $differences 0.5] [lindex $differences end]]
+  if {-$lowest > $guard} {
+    puts [format "GUARD FAIL %s: the stage reads up to %.2f ps more slack than sign-off, over its guard of %.1f ps" \
+      $side [expr {-$lowest}] $guard]
+    set failed 1
+  } else {
+    puts [format "GUARD PASS %s: the stage's optimism of %.2f ps is within its guard of %.1f ps" \
+      $side [expr {max(0.0, -$lowest)}] $guard]
+  }
+}
+if {$failed} {
   exit 1
 }
-puts [format "GUARD PASS the stage's optimism of %.2f ps is within its guard of %.1f ps" \
-  [expr {max(0.0, -$lowest)}] $guard]

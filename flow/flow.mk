@@ -263,22 +263,28 @@ power-breakdown:
 	python3 flow/scripts/power_breakdown.py $(POWER_RUN)
 
 # The leakage stage's extraction guard, measured on the final layout against
-# the parasitics of the last sign-off run of the grade, at SS and FF:
+# the parasitics of the last sign-off run of the grade, setup and hold at SS
+# and FF:
 # make extraction-guard [GUARD_SIGNOFF=build/signoff/NAME].
 GUARD_SIGNOFF   ?= build/signoff/$(VIEW_NAME)
 GUARD_PS        ?= 7.0
 GUARD_WINDOW_PS ?= 100
 
 extraction-guard: $(RESULTS_DIR)/$(ROUTED_STAGE).odb
+	@failed=""; \
 	for corner in slow fast; do \
 	  tag=$$( [ $$corner = slow ] && echo SS || echo FF ); \
-	  test -f $(GUARD_SIGNOFF)/parasitics/$$tag.spef || { echo "no $(GUARD_SIGNOFF)/parasitics/$$tag.spef"; exit 1; }; \
+	  log=$(LOG_DIR)/extraction_guard_$$corner.log; \
+	  if [ ! -f $(GUARD_SIGNOFF)/parasitics/$$tag.spef ]; then \
+	    echo "GUARD FAIL no $(GUARD_SIGNOFF)/parasitics/$$tag.spef"; failed="$$failed $$tag"; continue; \
+	  fi; \
 	  STAGE_INPUT=$< CORNERS=$$corner SIGNOFF_SPEF=$(GUARD_SIGNOFF)/parasitics/$$tag.spef \
 	    GUARD_PS=$(GUARD_PS) GUARD_WINDOW_PS=$(GUARD_WINDOW_PS) \
-	    taskset -c $(PIN_CPUS) $(PNR) flow/extraction_guard.tcl > $(LOG_DIR)/extraction_guard_$$corner.log 2>&1; \
-	  status=$$?; grep "^GUARD" $(LOG_DIR)/extraction_guard_$$corner.log || tail -20 $(LOG_DIR)/extraction_guard_$$corner.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+	    taskset -c $(PIN_CPUS) $(PNR) flow/extraction_guard.tcl > $$log 2>&1 || failed="$$failed $$tag"; \
+	  grep "^GUARD" $$log || { tail -20 $$log; failed="$$failed $$tag"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "EXTRACTION GUARD FAIL:$$failed"; exit 1; fi; \
+	echo "EXTRACTION GUARD PASS"
 
 # ----------------------------------------------------------------------------
 # Sign-off
