@@ -133,20 +133,20 @@ acknowledge. The ring copies the hold into the ring status copy when it sees
 the acknowledge, and clears its request. The hold changes only while the
 acknowledge is 0, so the ring copies a still word.
 
-Here the core holds the data, so ``core_rst`` clears the core's acknowledge
-instead of setting it. A set acknowledge could answer a request that the ring
-raises during the reset, before the hold is loaded. After ``core_rst`` the core
-loads the hold only for a request that it has seen rise. A request that stands
-at the end of the reset is answered with the hold as it is, so the ring may
-show the counts from before the reset for one more copy. ``ring_rst`` clears
-the request and the ring status copy, and the ring reset view sets the core's
-acknowledge as on the configuration side. The ring copies nothing while it is
-in reset, and an answer to a request that the ring reset cut short is absorbed
-into the set acknowledge.
+Here the core holds the data, and ``core_rst`` does not act on the status
+handshake. The core's acknowledge, its request synchronizer and the hold run
+on through a core reset, so the ring never sees an acknowledge that a reset cut
+short. During the reset the hold takes the counts as the reset clears them.
+``ring_rst`` clears the request and the ring status copy, and the ring reset
+view sets the core's acknowledge as on the configuration side. The ring copies
+nothing while it is in reset, and an answer to a request that the ring reset
+cut short is absorbed into the set acknowledge.
 
-The handshake repeats about every 30 ns (six ring cycles). Outside a reset the
-ring status copy was at most 13.3 ns older than the core's counts in
-simulation.
+The core loads the hold every six ring cycles (30 ns at 200 MHz) and the ring
+copies it 12.3 to 13.3 ns after each load, so a count that changes just after a
+load reaches the ring status copy up to nine ring cycles later (45 ns at
+200 MHz). In simulation the copy that a ``ring_update`` loads was up to
+43.2 ns older than the core's count at 200 MHz.
 
 Resets and requests that meet
 -----------------------------
@@ -199,12 +199,12 @@ After either reset the core captures only once its acknowledge has fallen,
 which needs the request seen low, and the ring raises a request only once it
 has seen the acknowledge low. The configuration handshake stops when there is
 nothing to send, and it was also simulated with ring periods from 0.7 to
-25 ns. The status handshake runs without pause, so a reset that meets a change
-in a synchronizer can leave it running at a shorter period. It relies on the
-core answering a request within one ``ring_clk`` period (at most 3.6 ns against
-5 ns), which keeps every copy at least 1.4 ns after the last change of the
-hold. In simulation it held for ring periods of 1.5 ns and above, and failed
-at 0.7 and 1.0 ns.
+25 ns. The status handshake runs without pause, and neither reset changes its
+period. The hold changes only at a load, which raises the acknowledge, and the
+ring copies the hold no earlier than the third ``ring_clk`` edge after that, so every copy
+takes a word that has been still for at least two ring periods. The assertion
+``a_status_settled`` checks this at every copy, and the bench's
+``status_reset`` run resets the core at swept phases of the handshake.
 
 Minimum reset lengths
 ---------------------
@@ -213,9 +213,10 @@ The minimum lengths of section Minimum lengths of the port interface document
 cover the ring and the crossing for the reasons below.
 
 ``rst_n`` held low for 8 cycles of ``clk`` keeps ``core_rst`` set for at least
-8 cycles. The core side of both handshakes is reset by one edge of
-``core_rst``, and its synchronizers need no reset, so any length of
-``core_rst`` gives a defined handshake.
+8 cycles. The core side of the configuration handshake is reset by one edge
+of ``core_rst``, and its synchronizers need no reset, so any length of
+``core_rst`` gives a defined handshake. The status handshake does not see
+``core_rst``.
 
 ``ring_rst_n`` held low for 4 cycles of ``ring_clk`` keeps ``ring_rst`` set for
 at least 3 cycles. The ring needs two edges of ``ring_rst``, because the shadow
@@ -248,8 +249,8 @@ u_cfg_sync/u_status_hold_gate  clk       status hold         hold load
 =============================  ========  ==================  =====================
 
 The capture register, ``cfg_word`` and the status hold have no reset, so their
-gates need no reset term. The hold must not take one, because a load during
-``core_rst`` could change it under a copy in the ring.
+gates need no reset term. The hold must not take one, because a reset would
+change it under a copy in the ring.
 
 Crossings
 ---------
@@ -272,6 +273,7 @@ status hold [23:0]       clk        ring_clk   held, taken through u_status_gate
 =======================  =========  =========  ====================================
 
 A held word is still from at least two edges of the capturing clock before its
-capture until the handshake has ended. Its paths therefore need a maximum delay
-below one period of the capturing clock, 0.889 ns for the transfer register and
-5.0 ns for the status hold.
+capture until the handshake has ended, after either reset in any phase. Its
+paths therefore need a maximum delay below one period of the capturing clock,
+0.889 ns for the transfer register and 5.0 ns for the status hold, which leaves
+a period of margin.
