@@ -7,13 +7,13 @@
 # corner in functional mode, and compares the setup and the hold slack
 # endpoint by endpoint (sign-off less stage). The stage may rate a path safe
 # by at most its guard, so the check fails when the stage reads more than
-# GUARD_PS of slack above the command's at any endpoint near the worst, on
-# either side.
+# its guard of slack above the command's at any endpoint near the worst:
+# GUARD_PS for setup and GUARD_HOLD_PS for hold.
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
-set guard   $::env(GUARD_PS)
+set guards  [dict create setup $::env(GUARD_PS) hold $::env(GUARD_HOLD_PS)]
 set window  $::env(GUARD_WINDOW_PS)
 
 # ----------------------------------------------------------------------------
@@ -71,6 +71,7 @@ foreach {side delay} $sides {
   }
   set differences [lsort -real $differences]
   set lowest [lindex $differences 0]
+  set guard [dict get $guards $side]
   puts [format "GUARD corner %s %s worst_stage %.2f worst_signoff %.2f common %d signoff-stage min %.2f p1 %.2f median %.2f max %.2f" \
     $::env(CORNERS) $side [dict get $stage $side worst] [dict get $signoff $side worst] [llength $differences] $lowest \
     [quantile $differences 0.01] [quantile $differences 0.5] [lindex $differences end]]

@@ -268,6 +268,7 @@ power-breakdown:
 # make extraction-guard [GUARD_SIGNOFF=build/signoff/NAME].
 GUARD_SIGNOFF   ?= build/signoff/$(VIEW_NAME)
 GUARD_PS        ?= 7.0
+GUARD_HOLD_PS   ?= 12.0
 GUARD_WINDOW_PS ?= 100
 
 extraction-guard: $(RESULTS_DIR)/$(ROUTED_STAGE).odb
@@ -279,7 +280,7 @@ extraction-guard: $(RESULTS_DIR)/$(ROUTED_STAGE).odb
 	    echo "GUARD FAIL no $(GUARD_SIGNOFF)/parasitics/$$tag.spef"; failed="$$failed $$tag"; continue; \
 	  fi; \
 	  STAGE_INPUT=$< CORNERS=$$corner SIGNOFF_SPEF=$(GUARD_SIGNOFF)/parasitics/$$tag.spef \
-	    GUARD_PS=$(GUARD_PS) GUARD_WINDOW_PS=$(GUARD_WINDOW_PS) \
+	    GUARD_PS=$(GUARD_PS) GUARD_HOLD_PS=$(GUARD_HOLD_PS) GUARD_WINDOW_PS=$(GUARD_WINDOW_PS) \
 	    taskset -c $(PIN_CPUS) $(PNR) flow/extraction_guard.tcl > $$log 2>&1 || failed="$$failed $$tag"; \
 	  grep "^GUARD" $$log || { tail -20 $$log; failed="$$failed $$tag"; }; \
 	done; \

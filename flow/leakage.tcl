@@ -21,8 +21,8 @@ report_worst_slack -max -digits 1
 
 # Each mode is timed at both corners under its own constraints, as sign-off
 # times it, so that every bound below holds mode by mode. scan_en therefore
-# keeps each mode's case analysis here, where the repair stages leave it free
-# to pad the shift paths for hold.
+# stays held at 0 in the functional mode here, where the repair stages leave
+# it free to pad the shift paths for hold.
 set_mode func
 read_constraints
 
@@ -113,10 +113,12 @@ set func_setup_before [lindex [dict get $slacks_before slow] 0]
 # 33.3 ps from SLVT to LVT and 33.3 to 43.2 ps from LVT to RVT.
 set step_delay [dict create L 6.3 R 10.4]
 
-# This extraction read up to 4.0 ps (SS) and 6.8 ps (FF) more slack than
-# sign-off's at some endpoint within 150 ps of the worst on the routed block
-# (run leak-01), so every bound below carries that guard.
+# This extraction read up to 4.0 ps (SS) and 6.8 ps (FF) more setup slack
+# than sign-off's at some endpoint within 150 ps of the worst on the routed
+# block (run leak-01), and up to 9.97 ps more hold slack at SS (run
+# guard-01), so every bound below carries a guard for its side.
 set guard 7.0
+set hold_guard 12.0
 
 # A path through a swapped cell keeps one LVT to RVT step and the guard above
 # the worst path before the stage.
@@ -129,7 +131,7 @@ set keep_slack [expr {$func_setup_before + [dict get $step_delay R] + $guard}]
 # Paths near the worst of any scene keep every cell of their fan-in cones and
 # every load on those cones' nets, so that their delays and slews stay as
 # they are, whatever the extraction. Near means within two LVT to RVT steps
-# and the guard for setup, and within the guard for hold.
+# and the guard for setup, and within the hold guard for hold.
 proc cone_cells {scene delay floor} {
   set ends {}
   foreach path [find_timing_paths -scenes $scene -path_delay $delay -slack_max $floor \
@@ -155,7 +157,7 @@ set near_cells [dict create]
 dict for {scene slacks} $slacks_before {
   lassign $slacks setup hold
   set setup_floor [expr {$setup + 2 * [dict get $step_delay R] + $guard}]
-  set hold_floor  [expr {$hold + $guard}]
+  set hold_floor  [expr {$hold + $hold_guard}]
   foreach name [concat [cone_cells $scene max $setup_floor] [cone_cells $scene min $hold_floor]] {
     dict set near_cells $name 1
   }
@@ -401,6 +403,7 @@ puts $report [format "%-28s %10.1f ps" "Keep slack after a swap" $keep_slack]
 puts $report [format "%-28s %10.1f ps" "Added by SLVT to LVT" [dict get $step_delay L]]
 puts $report [format "%-28s %10.1f ps" "Added by LVT to RVT" [dict get $step_delay R]]
 puts $report [format "%-28s %10.1f ps" "Guard for the extraction" $guard]
+puts $report [format "%-28s %10.1f ps" "Hold guard" $hold_guard]
 puts $report [format "%-28s %10d" "Cells on clock paths or fixed" $fixed_cells]
 puts $report [format "%-28s %10d" "Cells near a worst path" $near_kept]
 puts $report [format "%-28s %10d to %d" "Slew, load and fanout faults" $faults_before $faults_after]
