@@ -60,7 +60,10 @@ Clocks
 ======
 
 ``clk`` and ``ring_clk`` are asynchronous to each other and need no phase
-relation. ``ring_clk`` may stop while the ring is idle. ``clk`` must run
+relation. ``ring_clk`` may stop while the ring is idle, that is with no
+access under way and ten ring cycles after the last ``ring_update``, but it
+must run from ``rst_n`` until ``smp_ready`` rises, since the reload needs it.
+``clk`` must run
 during ``rst_n`` for at least the minimum reset length.
 
 The port budgets count from the mean clock arrival at the block's
@@ -104,8 +107,9 @@ The host programs a picture's configuration as follows:
    ring takes the current status in bits [95:64].
 3. Shift 96 more bits to read the status back on ``ring_so``, if needed.
 
-A configuration reaches the core within about ten ring cycles and takes
-effect at the next picture start. A picture in progress keeps the
+A configuration reaches the core within ten ``ring_clk`` cycles of
+``ring_update`` and takes effect at the next picture start. A picture in
+progress keeps the
 configuration it started with.
 
 Power

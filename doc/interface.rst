@@ -18,7 +18,7 @@ Port               Dir  Width  Clock     Function
 =================  ===  =====  ========  ==============================================
 clk                in   1      .         core clock, 1.125 GHz
 rst_n              in   1      async     core reset, active low
-ring_clk           in   1      .         ring clock, 200 MHz, asynchronous to clk
+ring_clk           in   1      .         ring clock, at most 200 MHz, asynchronous to clk
 ring_rst_n         in   1      async     ring reset, active low
 smp_valid          in   1      clk       sample beat valid
 smp_data           in   96     clk       sample beat (section 2)
@@ -117,8 +117,9 @@ an error.
 
 ``smp_ready`` is 0 while the core is in reset, during the ESAO clear that
 follows a reset, until the configuration has been reloaded after a reset, and
-from the last beat of a picture until that picture's result message has been
-handed to the result interface. Otherwise it follows the free space in the
+from the last beat of a picture until the last word of that picture's message
+has entered the result interface, so that at most three of its words are
+still to leave the port. Otherwise it follows the free space in the
 window. With the source always valid, a picture of full CTUs is processed at
 one centre every three cycles with no gap between frames. Narrow partial CTUs
 at the right and bottom edges (32 luma columns or fewer, or 8 luma rows) lose
@@ -192,7 +193,8 @@ wrapping at 16 bits. A picture ended by a tag error uses its number.
 
 A picture ended by a tag error sends HEADER with valid 0 and the tag error
 flag 1, then TRAILER with a word count of 2. Its configuration fields are
-those the picture started with.
+those the picture started with. With the sink ready, it is complete within
+600 cycles of the beat that ended its picture.
 
 4 Register ring
 ===============
@@ -235,7 +237,7 @@ Bits     Field           Type  Default  Use
 
 The read-only fields are loaded by ``ring_update``. The status is copied from
 the core about every 30 ns (six ring cycles), so a value read may lag the core
-by up to about 15 ns.
+by up to nine ring cycles (45 ns at 200 MHz).
 
 4.3 Configuration transfer
 --------------------------
@@ -268,7 +270,9 @@ changes other than at a rising edge of ``clk``.
 without a result message. A result message in flight is cut off at a word
 boundary. The core then reloads the configuration from the shadow, clears the
 ESAO statistics (204 cycles), and discards beats until a start beat. The
-status counts return to 0. ``rst_n`` does not disturb the ring or the shadow.
+status counts return to 0. A status read during ``rst_n`` and up to 60 ns
+after it rises may still show the counts from before the reset. ``rst_n``
+does not disturb the ring or the shadow.
 
 Counting the first rising edge of ``clk`` that samples ``rst_n`` high as edge
 1, ``smp_ready`` is 0 at edges 1 to 211. Its port register loads 1 at edge
@@ -291,7 +295,8 @@ the next may be the first to sample it high.
 ``ring_rst_n`` alone sets the ring, the shadow and the transfer register to
 their defaults and ends any transfer without committing it in the core. The
 core keeps its configuration and its picture in flight. ``ring_so`` is 0
-while the ring is in reset.
+while the ring is in reset. The status fields read 0 until the first copy, up
+to eight ring cycles after ``ring_rst_n`` rises.
 
 5.3 Minimum lengths
 -------------------

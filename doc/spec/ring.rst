@@ -145,8 +145,7 @@ cut short is absorbed into the set acknowledge.
 The core loads the hold every six ring cycles (30 ns at 200 MHz) and the ring
 copies it 12.3 to 13.3 ns after each load, so a count that changes just after a
 load reaches the ring status copy up to nine ring cycles later (45 ns at
-200 MHz). In simulation the copy that a ``ring_update`` loads was up to
-43.2 ns older than the core's count at 200 MHz.
+200 MHz).
 
 Resets and requests that meet
 -----------------------------
