@@ -357,3 +357,55 @@ word (read, add and write in one cycle), and the next centre's read is at
 P+4. The fold schedule is unchanged, so captures are 38 cycles apart at the
 least (19 periods), and frames of fewer than 19 centres stall, 16-centre
 frames included.
+
+The window keeps full CTUs at one centre every two cycles with eight FIFO
+entries (the head and seven) and with the packer taking a word in the cycle
+that grants the last write of the word before it (sample interface and
+window). The cycle model's runs at L = 27 (run win27-01) are listed below,
+with the columns of the window's table.
+
+========  ===========================  ======  ======  =====  =====  =====  =====
+Picture   CTUs                         Bubble  Figure  Row    Orig   Macro  Macro
+                                       cycles          slots  slots  0      1
+========  ===========================  ======  ======  =====  =====  =====  =====
+192x128   full                         0       2000.0  14     6      0.50   0.50
+3840x128  full, 2160p width            0       2000.0  14     6      0.50   0.50
+192x176   last row 48 high             0       2000.0  14     6      0.50   0.50
+192x144   last row 16 high             0       2000.0  14     6      0.50   0.50
+160x128   last column 32 wide          70      2003.3  14     6      0.51   0.51
+200x136   edges 8 wide and 8 high      1244    2037.3  14     6      0.52   0.52
+72x72     64 and 8 wide and high       618     2432.3  14     6      0.54   0.54
+8x8       one 8x8 CTU                  64      .       13     6      0.69   0.69
+========  ===========================  ======  ======  =====  =====  =====  =====
+
+The model has no fold, so the 200x136, 72x72 and 8x8 pictures also lose the
+fold stall of their 16-centre chroma frames. A picture of one 8 by 8 CTU
+loses 64 of its 192 cycles in the window.
+
+The FIFO depth sweep at L = 27 (run win27-01) is listed below.
+
+=======  ===============  ======  ===============  ======
+Entries  192x128 bubbles  Figure  200x136 bubbles  Figure
+=======  ===============  ======  ===============  ======
+5        2300             2062.5  3944             2104.1
+6        766              2020.8  2054             2057.1
+7        0                2000.0  1254             2037.6
+8        0                2000.0  1244             2037.3
+9        0                2000.0  1234             2037.1
+10       0                2000.0  1224             2036.9
+=======  ===============  ======  ===============  ======
+
+The slot counts and the packer rule compare as listed below, for 192x128 at
+L = 27 with eight entries (run win27-01).
+
+=========  ==========  =============  =============  ======
+Row slots  Orig slots  Take at grant  Bubble cycles  Figure
+=========  ==========  =============  =============  ======
+14         6           yes            0              2000.0
+12         6           yes            426            2012.7
+14         4           yes            5888           2160.8
+14         6           no             220            2007.2
+=========  ==========  =============  =============  ======
+
+The testbench, built with the top's L set to 27, gives 2000 cycles per 1000
+samples in its workload run, and its twelve runs pass (run win27-02).

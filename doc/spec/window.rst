@@ -17,6 +17,19 @@ next frame are in place before the lanes reach the end of the current one.
 For pictures of full CTUs the FIFO holds an entry at every pop from the first
 centre of a picture to its last.
 
+The sample period is 54 / L cycles, three at L = 18 and two at L = 27. The
+FIFO depth and the packer's rule for taking a word follow it, as listed below.
+The slots, the access schedule and the stepping are the same at both lane
+counts.
+
+======================================  ===========  ===========
+Size or rule                            L = 18       L = 27
+======================================  ===========  ===========
+Sample period                           3 cycles     2 cycles
+FIFO storage entries behind the head    4            7
+Word taken at the last write's grant    no           yes
+======================================  ===========  ===========
+
 Edges are rising edges of ``clk``. An action at edge E uses the values held in
 the cycle before E.
 
@@ -214,6 +227,13 @@ one write of original samples, both to the macro of the row. A write waits
 while both macros are reading. Each macro has a single port, and a write is
 never issued in a cycle with a read.
 
+The packer holds one packed word until both its writes have been granted. A
+beat that forms a word is taken only when the held word has no write left, and
+at L = 27 also in the cycle that grants its last write, so rows are written at
+up to one write a cycle. The luma frame that follows a Cr frame needs this at
+two cycles a sample. Its rows 0 to 6 get their slots one per Cr centre row of
+64 cycles, and row 6 must be written before the window reaches the frame.
+
 Window stepping
 ---------------
 
@@ -234,12 +254,13 @@ follow the statistics rules, sections 1.1 and 2.1.
 Tap FIFO
 --------
 
-The FIFO has four storage entries behind a head register that drives the
-``tap_*`` outputs. A centre is stepped only while the count of entries in the
-head, the storage and the two window stages behind the step is below 5. The
-count is not lowered by a pop in the same cycle. An entry written while the
-head is empty or being popped, with the storage empty, goes straight to the
-head. ``tap_band`` is bits [9:6] of t8 in the head register.
+The FIFO has D storage entries behind a head register that drives the
+``tap_*`` outputs, four at L = 18 and seven at L = 27. A centre is stepped
+only while the count of entries in the head, the storage and the two window
+stages behind the step is below D + 1. The count is not lowered by a pop in
+the same cycle. An entry written while the head is empty or being popped,
+with the storage empty, goes straight to the head. ``tap_band`` is bits [9:6]
+of t8 in the head register.
 
 The entry fields are listed below with their outputs.
 
@@ -258,11 +279,15 @@ tap_frame_last      1      last centre of the frame
 tap_pic_last        1      last centre of the picture
 ==================  =====  ===============================================
 
-The FIFO covers the eight steps without a centre at each row change of a luma
-frame. Four entries (the head and three) are the least that keep full CTUs
-free of bubbles, but with four the head is at times the only entry at a pop.
-With five, at least one entry stands behind the head at every pop after the
-first CTU of a picture.
+At L = 18 the FIFO covers the eight steps without a centre at each row change
+of a luma frame. Four entries (the head and three) are the least that keep
+full CTUs free of bubbles, but with four the head is at times the only entry
+at a pop. With five, at least one entry stands behind the head at every pop
+after the first CTU of a picture. At L = 27 the ten steps without a centre at
+a chroma row change take five pops. Seven entries (the head and six) are the
+least that keep full CTUs free of bubbles there, and eight keep an entry
+behind the head at every pop after the first CTU (statistics units, Lane count
+of 27).
 
 Cycle model
 -----------
@@ -275,16 +300,18 @@ always valid. It is run from the top of the checkout with::
 
    python3 model/window_schedule.py --sweep --sizing
 
-and prints the slot and access tables above, the runs, the FIFO depth sweep
-and the slot count comparison. It exits with 1 and prints FAIL when a picture
-of full CTUs has a bubble or a figure other than 3000, when the slots do not
-fit a macro or when a macro is asked for two accesses in one cycle.
+and prints the slot and access tables above and, for L = 18 and L = 27
+(``--lanes`` selects one), the runs, the FIFO depth sweep and the comparison
+of slot counts and packer rules. It exits with 1 and prints FAIL when a
+picture of full CTUs has a bubble or a figure other than 54000 / L, when the
+slots do not fit a macro or when a macro is asked for two accesses in one
+cycle. The unit tests of the model check the full CTUs at both lane counts.
 
 Bubble cycles are the cycles by which consecutive pops of a picture are more
-than three cycles apart. The figure is the cycles per 1000 centres from the
-first beat of the second CTU to the first beat of the last CTU. Row and
+than one sample period apart. The figure is the cycles per 1000 centres from
+the first beat of the second CTU to the first beat of the last CTU. Row and
 original slots are the most in use at once, and busy is the share of cycles
-with an access. The runs with five FIFO entries are listed below.
+with an access. The runs at L = 18 with five FIFO entries are listed below.
 
 ========  ===========================  ======  ======  =====  =====  =====  =====
 Picture   CTUs                         Bubble  Figure  Row    Orig   Macro  Macro
@@ -300,7 +327,7 @@ Picture   CTUs                         Bubble  Figure  Row    Orig   Macro  Macr
 8x8       one 8x8 CTU                  24      .       14     6      0.57   0.57
 ========  ===========================  ======  ======  =====  =====  =====  =====
 
-The FIFO depth sweep is listed below.
+The FIFO depth sweep at L = 18 is listed below.
 
 =======  ===============  ======  ===============  ======
 Entries  192x128 bubbles  Figure  200x136 bubbles  Figure
@@ -313,7 +340,8 @@ Entries  192x128 bubbles  Figure  200x136 bubbles  Figure
 7        0                3000.0  492              3018.5
 =======  ===============  ======  ===============  ======
 
-The slot counts compare as listed below, for 192x128 with five entries.
+The slot counts compare as listed below, for 192x128 at L = 18 with five
+entries.
 
 =========  ==========  =============  ======
 Row slots  Orig slots  Bubble cycles  Figure
@@ -328,12 +356,13 @@ Small frames
 
 A frame narrower than about 32 samples gives the window little margin. A row
 of a chroma frame 4 wide takes 12 steps for 4 centres, which is the lane time
-of those centres, so every word column move and frame change shows as a
-bubble. A picture of one 8 by 8 CTU loses 24 of its 288 cycles, and the
-200x136 picture loses 510 cycles, all in its edge CTUs. These sizes occur only
-at the right and bottom edges of a picture, or as a whole picture of one CTU. The lane
-sequencer also holds back the last centre of a frame of fewer than 13 centres
-for the fold (statistics units, Fold stall), which no legal frame reaches.
+of those centres at L = 18, so every word column move and frame change shows
+as a bubble. At L = 18 a picture of one 8 by 8 CTU loses 24 of its 288 cycles,
+and the 200x136 picture loses 510 cycles, all in its edge CTUs. These sizes
+occur only at the right and bottom edges of a picture, or as a whole picture
+of one CTU. The lane sequencer also holds back the last centre of a frame of
+fewer than 13 centres for the fold at L = 18 (statistics units, Fold stall),
+which no legal frame reaches, and of fewer than 19 centres at L = 27.
 
 Flush and reset
 ---------------
