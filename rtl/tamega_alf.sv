@@ -187,7 +187,9 @@ module tamega_alf #(
     .beat_pic_last     (beat_pic_last)
   );
 
-  win u_win (
+  win #(
+    .L (L)
+  ) u_win (
     .clk              (clk),
     .core_rst         (core_rst),
     .scan_en          (scan_en),
