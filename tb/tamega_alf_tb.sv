@@ -35,6 +35,11 @@ module tamega_alf_tb;
   localparam longint      RUN_CYCLES        = 60000000;
   localparam logic [63:0] DEFAULT_CONFIG    = {2'b00, 3'd7, 3'd7, 16'd32, 16'd64, 12'd2160, 12'd3840};
 
+  // rst_n sweep over more than one status loop of six ring cycles, and the gap between resets
+  localparam int          SWEEP_STEP_PS     = 100;
+  localparam int          SWEEP_SPAN_PS     = 40000;
+  localparam int          SWEEP_GAP_RING    = 90;
+
   localparam logic [3:0]  WORD_HEADER       = 4'h1;
   localparam logic [3:0]  WORD_TRAILER      = 4'hF;
 
@@ -1425,6 +1430,53 @@ module tamega_alf_tb;
     check_status_exact();
   endtask
 
+  // rst_n alone at the given offset after the first ring_clk edge a whole gap after the previous
+  // fall. A reset can move the status loop, so the offset is taken from the previous fall and not
+  // from a fixed grid, and the sweep then meets the loop at every phase.
+  task automatic status_reset_after(input realtime previous, input int offset_ps, output realtime fall);
+    realtime start;
+    start = previous + SWEEP_GAP_RING * RING_PERIOD_PS * 1ps;
+    if ($realtime > start) fail("bench: the probe after a swept rst_n overran its gap");
+    #(start - $realtime);
+    @(posedge ring_clk);
+    #(offset_ps * 1ps);
+    avoid_edges();
+    fall = $realtime;
+    pulse_core_reset(CORE_RESET_MIN);
+    after_core_reset();
+  endtask
+
+  // rst_n alone at phases swept across the status handshake. The probe after each reset raises
+  // both counts and the next reset clears them, so the status hold changes at its first load
+  // after a reset and again after the probe, while the ring keeps copying it.
+  task automatic test_status_reset();
+    realtime fall;
+    int      resets;
+
+    start_from_reset();
+    load_case(case_list == "" ? "one_ctu" : case_list);
+    check_case_layout(0);
+    write_config(picture_config(0), 1'b1, 1'b0);
+    send_picture(0, 0, 1'b0);
+    wait_results();
+    check_status_exact();
+
+    fall   = $realtime;
+    resets = 0;
+    for (int offset = 0; offset <= SWEEP_SPAN_PS; offset += SWEEP_STEP_PS) begin
+      status_reset_after(fall, offset, fall);
+      resets++;
+      probe(core_config);
+    end
+    $display("rst_n at %0d phases, %0d ps apart, over %0d ring cycles", resets, SWEEP_STEP_PS, SWEEP_SPAN_PS / RING_PERIOD_PS);
+    check_status_exact();
+
+    // The core still takes a whole picture
+    send_picture(0, 0, 1'b0);
+    wait_results();
+    check_status_exact();
+  endtask
+
   // --------------------------------------------------------------------------
   // Clocks and main sequence
   // --------------------------------------------------------------------------
@@ -1528,11 +1580,16 @@ module tamega_alf_tb;
       "flat":          test_plain("flat_max,flat_zero,dark_ctu");
       "large_small":   test_plain("large_small");
       "wide":          test_plain("wide_3840,lambda_off");
+      "status_reset":  test_status_reset();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (expected_queue.size() != 0) fail($sformatf("%0d result words never arrived", expected_queue.size()));
     $display("%0d beats and %0d result words taken in %0d cycles", beats_accepted, words_accepted, cycle);
+
+    // $finish takes effect only at the end of the time step, so a failure seen in this process
+    // must not be followed by a verdict
+    wait (!finished);
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
