@@ -110,6 +110,7 @@ module tamega_alf_tb;
   realtime     last_clk_rise;
   realtime     last_ring_rise;
   bit          finished;
+  int          lanes;
 
   // Case files
   logic [95:0]  beat_mem    [MAX_BEATS];
@@ -960,6 +961,11 @@ module tamega_alf_tb;
     if (ksample_max < 0) fail("no workload picture has three CTUs to measure");
     $display("FIGURE cycles_per_ksample %0d", ksample_max);
     $display("FIGURE latency_cycles %0d", latency_max);
+
+    // Throughput of 54/L cycles per sample
+    if (lanes < 18 || lanes > 27) fail($sformatf("+lanes=%0d is outside the lane counts 18 to 27", lanes));
+    if (ksample_max * lanes > 54000)
+      fail($sformatf("cycles_per_ksample %0d is above 54000/L = %0.1f at L = %0d", ksample_max, 54000.0 / lanes, lanes));
   endtask
 
   task automatic test_plain(input string names);
@@ -1535,6 +1541,7 @@ module tamega_alf_tb;
     if (!$value$plusargs("cases_dir=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     if (!$value$plusargs("seed=%d", seed)) seed = name_hash(test_name);
+    if (!$value$plusargs("lanes=%d", lanes)) lanes = 18;
     rng_state = seed == 0 ? 32'h1234_5678 : seed;
     rst_n      = test_name == "one_ctu" || test_name == "both_resets";
     ring_rst_n = rst_n;
