@@ -252,6 +252,31 @@ cases. The runs are listed below.
      - 60 CTUs in a row with the width field above its limit; lambdas at
        65535 and enables at 0.
      - register map limits
+   * - ``test=status_reset``
+     - one_ctu
+     - ``rst_n`` alone at its minimum length, 401 times, each at an offset
+       after a ``ring_clk`` edge about 450 ns after the previous reset. The
+       offsets run from 0 to 40 ns in 0.1 ns steps, so the resets meet every
+       phase of the status handshake. A probe after each reset raises both
+       status counts, which the next reset clears. The design's assertion
+       ``a_status_settled`` judges every copy of the status hold, and the
+       status read after the sweep must equal the counts taken.
+     - reset requirements; status transfer
+   * - ``test=workload +lanes=27``
+     - workload
+     - The workload run on the design with its default lane count set
+       to 27. The workload run fails where cycles_per_ksample is above
+       54000/L, with L given by ``+lanes`` (18 where absent), so the bound
+       is 2000 here and 3000 at L = 18.
+     - throughput goal at L = 27; review finding 10
+
+The last two runs are not among the sign-off command's twelve. ``make
+bench-extra`` builds the testbench as in section Running the bench, with
+assertions on, into ``build/bench_extra`` for ``test=status_reset`` and into
+``build/bench_lanes27`` for the L = 27 run, whose top level is a copy of
+``rtl/tamega_alf.sv`` with the default of ``L`` changed. A run passes there
+only with exit status 0, ``BENCH PASS`` as its last line and no ``BENCH
+FAIL``, error or failed assertion in its log. ``make ci`` includes it.
 
 Figures
 -------
