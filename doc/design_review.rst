@@ -363,6 +363,47 @@ derivative), worked through its outline before its first layout.
        global route and stays positive after extraction.
      - the sign-off command's hold slack at FF (run signoff-13); listed in
        the README when under the margin
+   * - 38
+     - ``rst_n`` alone that falls while the core answers a status request
+       cleared the core's acknowledge after the ring's synchronizer had
+       sampled it. The drain then answered the standing request, the ring
+       fell one phase behind, and every later copy followed a hold load
+       by 1.4 to 2.7 ns, inside the 5 ns that the constraints allow.
+     - serious
+     - ``core_rst`` does not act on the status handshake, so each copy
+       comes no earlier than the third ring edge after its load, after
+       either reset in any phase.
+     - the assertion ``a_status_settled`` in every bench run, and the
+       bench's ``status_reset`` run, which sweeps ``rst_n`` across the
+       handshake (run status-01)
+   * - 39
+     - At L = 27 the window gave 2065 cycles per 1000 centres on full
+       CTUs against 2000: its FIFO did not cover a chroma row change at a
+       pop every two cycles, and the luma rows after a Cr frame were
+       written too slowly to keep the window fed.
+     - serious if L = 27
+     - The FIFO depth and the packer's take follow L (seven entries
+       behind the head and a take at the last write's grant at L = 27),
+       with L = 18 unchanged.
+     - the cycle model at both lane counts and the bench's workload at
+       L = 27, which fail above 54000/L (runs win27-01 and win27-02)
+   * - 40
+     - ``scan_en`` was held under case analysis in both modes, so its tree
+       to the scan flip-flops and the clock gates' test enables was timed
+       in no mode, and its port budget bounded nothing.
+     - serious
+     - ``scan_en`` is free in ``shift`` and timed against both shift
+       clocks with its 3 ns budget.
+     - the sign-off command's timing in ``shift`` (runs scanen-01 and
+       signoff-16)
+   * - 41
+     - The leakage stage carried its 7 ps extraction guard to hold, which
+       had never been measured.
+     - minor
+     - The hold side is measured: 9.97 ps at SS and 4.78 ps at FF, so
+       hold has a guard of its own, 12 ps.
+     - ``make extraction-guard`` on each final layout (runs guard-01 and
+       signoff-16)
 
 2 Checked and found sound
 =========================
