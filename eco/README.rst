@@ -131,3 +131,14 @@ The start is the grade's final database, DEF, GDS and scan chain file.
 ``ECO_START_ODB``, ``ECO_START_DEF``, ``ECO_START_GDS`` and
 ``ECO_START_CHAINS`` name another start, such as the layout of an earlier
 change and its chain file.
+
+Rehearsals
+==========
+
+The folders ``ring_update_edge`` and ``esao_chroma_bands`` hold rehearsals
+of the flow, never applied to ``rtl/`` or to a released layout. Their
+descriptions name spares, pins and nets of the layouts of release 1.5, and
+they run at commit ``aaef209``, whose ``make final`` rebuilds those
+layouts. The layouts since then are new, so the descriptions no longer
+resolve on them. They are kept as the record of runs eco-02 to eco-04 and
+are not part of ``make signoff`` or of CI.
