@@ -85,11 +85,12 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_outside -max 400 $core_outputs
   set_output_delay {*}$core_outside -min 0   $core_outputs
 } else {
-  # The tester holds the functional ports still during shift, and the capture
-  # cycles between the shifts take them at the shift period, so they are timed
-  # against clk with no budget.
   set_input_delay  {*}$core_outside 0 $core_inputs
   set_output_delay {*}$core_outside 0 $core_outputs
+  # The tester holds the functional ports still during shift and capture, so
+  # their paths carry no data and one shift period bounds them.
+  set_max_delay $clk_period -ignore_clock_latency -from $core_inputs
+  set_max_delay $clk_period -ignore_clock_latency -to $core_outputs
 }
 
 # ----------------------------------------------------------------------------
@@ -105,10 +106,12 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_outside -max 2500 $ring_outputs
   set_output_delay {*}$ring_outside -min 0    $ring_outputs
 } else {
-  # The ring is idle during shift, and the capture cycles take its ports at
-  # the shift period, so they are timed against ring_clk with no budget.
   set_input_delay  {*}$ring_outside 0 $ring_inputs
   set_output_delay {*}$ring_outside 0 $ring_outputs
+  # The ring is idle during shift and capture, so its port paths carry no
+  # data and one shift period bounds them.
+  set_max_delay $ring_clk_period -ignore_clock_latency -from $ring_inputs
+  set_max_delay $ring_clk_period -ignore_clock_latency -to $ring_outputs
 }
 
 # ----------------------------------------------------------------------------

@@ -70,6 +70,15 @@ from   = ["ring_rst_n"]
 modes  = ["func", "shift"]
 reason = "ring_rst_n is released through u_ring_reset.u_ring_rst_sync on ring_clk and u_cfg_sync.u_ring_rst_sync on clk"
 
+# Functional and ring inputs in shift mode: the tester holds them still
+# during shift and capture, and the constraints bound them by one shift
+# period, so the crossing search takes them as asynchronous there.
+[[crossing]]
+scheme = "static"
+from   = ["smp_valid", "smp_data", "res_ready", "ring_si", "ring_shift", "ring_update"]
+modes  = ["shift"]
+reason = "held still by the tester during shift and capture; bounded by one shift period"
+
 # Configuration handshake, ring to core: the request and the acknowledge
 # cross through two-stage synchronizers, and the transfer register is held
 # while the request is high and captured by a gate that the synchronized
