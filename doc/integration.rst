@@ -62,9 +62,9 @@ Clocks
 ``clk`` and ``ring_clk`` are asynchronous to each other and need no phase
 relation. ``ring_clk`` may stop while the ring is idle, that is with no
 access under way and ten ring cycles after the last ``ring_update``, but it
-must run from ``rst_n`` until ``smp_ready`` rises, since the reload needs it.
-``clk`` must run
-during ``rst_n`` for at least the minimum reset length.
+must run from ``rst_n`` until ``smp_ready`` rises, since the reload needs
+it. ``clk`` must run during ``rst_n`` for at least the minimum reset
+length.
 
 The port budgets count from the mean clock arrival at the block's
 registers. The SoC therefore budgets its paths to the sample bus and the
@@ -109,8 +109,7 @@ The host programs a picture's configuration as follows:
 
 A configuration reaches the core within ten ``ring_clk`` cycles of
 ``ring_update`` and takes effect at the next picture start. A picture in
-progress keeps the
-configuration it started with.
+progress keeps the configuration it started with.
 
 Power
 =====
