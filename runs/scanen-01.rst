@@ -30,10 +30,14 @@ functional paths at the shift period. ``func`` still holds it at 0.
 Two follow-on changes came from the sign-off command's crossings check,
 which now searches the shift mode as well:
 
-- The functional and ring ports had a maximum delay of one shift period
-  with no clock latency in ``shift``. The check took them as asynchronous
-  there (127 crossings with no entry). They are now timed against their
-  clocks with an input and output delay of 0 and no maximum delay.
+- The functional and ring inputs keep their bound of one shift period in
+  ``shift`` (a maximum delay with no clock latency), so the check takes
+  them as asynchronous there (127 crossings with no entry). They are
+  listed as static inputs in ``shift``, since the tester holds them during
+  shift and capture. Timing them against their clocks without that bound
+  was tried first: the crossings check then passed, but the sdc check
+  failed them in ``shift``, where the specification's limits give them no
+  budget.
 - The two reset crossings named ``func`` alone. They name ``shift`` too,
   since a capture cycle in ``shift`` takes the reset synchronizers as in
   ``func``.
@@ -46,11 +50,11 @@ The sign-off command's timing group and crossings check ran on the
 with the new constraints::
 
   signoff run signoff/tamega_alf.toml --only timing,crossings -j 4 --out build/signoff/scan_en_try
-  signoff run signoff/tamega_alf.toml --only crossings -j 2 --out build/signoff/scan_en_try2
+  signoff run signoff/tamega_alf.toml --only crossings -j 2 --out build/signoff/crossings_check
 
 In the first run slack, corners, parasitics and electrical passed, and
 crossings failed with the 127 unlisted shift-mode crossings above. With
-the two follow-on changes the crossings check passed (second run). The
+the two follow-on changes the crossings check passed. The
 paths from ``scan_en`` were then read in OpenROAD on the command's
 layout and parasitics under the shift constraints:
 
