@@ -400,8 +400,10 @@ derivative), worked through its outline before its first layout.
      - The leakage stage carried its 7 ps extraction guard to hold, which
        had never been measured.
      - minor
-     - The hold side is measured: 9.97 ps at SS and 4.78 ps at FF, so
-       hold has a guard of its own, 12 ps.
+     - The hold side is measured, and hold has a guard of its own, 12 ps,
+       which covers the corner that binds hold (at most 9.9 ps at FF on
+       the layouts of release 1.6). At SS the stage reads up to 20.2 ps
+       more hold slack, far from the worst; that miss is listed.
      - ``make extraction-guard`` on each final layout (runs guard-01 and
        signoff-16)
 

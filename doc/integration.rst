@@ -69,17 +69,17 @@ length.
 The port budgets count from the mean clock arrival at the block's
 registers. The SoC therefore budgets its paths to the sample bus and the
 result stream from the block's clock pin plus that arrival, which the table
-gives for the final layout (sign-off command, run signoff-12). The timing
+gives for the final layout (sign-off command, run signoff-16). The timing
 models and the constraint views carry the same figures.
 
 ================  =========  =========  =========
 Clock             SS         TT         FF
 ================  =========  =========  =========
-``clk``           330 ps     244 ps     194 ps
-``ring_clk``      247 ps     181 ps     143 ps
+``clk``           317 ps     233 ps     185 ps
+``ring_clk``      235 ps     175 ps     141 ps
 ================  =========  =========  =========
 
-The tree's skew at the flip-flops is 27.5 ps at SS, and its slew is under
+The tree's skew at the flip-flops is 31.1 ps at SS, and its slew is under
 60 ps at every pin at every corner. The SRAMs are clocked through their own
 gates within 10 ps of their registers at SS, which matters only inside the
 block.
@@ -118,16 +118,16 @@ The supply pins are the VDD and VSS straps on M9, 1.6 um wide. The static
 drop figure assumes that each rail is fed at 12 points, on its M9 strap
 nearest each point of a 50 um grid (25, 75, 125 and 175 um east by 25, 75
 and 125 um north), until the SoC's bump map is known. The drop is given
-below with the power on the sustained workload at TT (run signoff-12).
+below with the power on the sustained workload at TT (run signoff-16).
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Power at TT, workload               37.40 mW (37.55 mW in release 1.2)
+Power at TT, workload               37.28 mW (37.40 mW in release 1.5)
 of which the SRAMs' views           4.56 mW
 of which the assumed SRAM power     16.50 mW
-of which the standard cells         16.34 mW
-Leakage at TT                       0.966 mW (0.988 mW before recovery)
+of which the standard cells         16.22 mW
+Leakage at TT                       0.966 mW (0.986 mW before recovery)
 Static IR drop, worst rail          1.39% (9.7 mV)
 ==================================  =========================================
 
@@ -213,29 +213,29 @@ carry the prefix ``tamega_alf_1200``. The constraint views carry the
 grade's period and its own clock arrivals.
 
 The grade's clock arrivals at its registers, which its port budgets count
-from, are given below (sign-off command, run signoff-12). The tree's skew
-at the flip-flops is 33.3 ps at SS, and its slew is under 60 ps at every pin
-at every corner (worst 47.1 ps at SS in the clock slew script).
+from, are given below (sign-off command, run signoff-16). The tree's skew
+at the flip-flops is 34.1 ps at SS, and its slew is under 60 ps at every pin
+at every corner (worst 48.9 ps at SS in the clock slew script).
 
 ================  =========  =========  =========
 Clock             SS         TT         FF
 ================  =========  =========  =========
-``clk``           315 ps     232 ps     185 ps
-``ring_clk``      246 ps     182 ps     146 ps
+``clk``           317 ps     233 ps     185 ps
+``ring_clk``      243 ps     180 ps     144 ps
 ================  =========  =========  =========
 
 Power and drop on the same sustained workload at TT, which the grade runs
-in less time (run signoff-12), with the same feed points:
+in less time (run signoff-16), with the same feed points:
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Power at TT, workload               38.35 mW (38.78 mW in release 1.2)
-of which the SRAMs' views           4.80 mW
+Power at TT, workload               38.49 mW (38.35 mW in release 1.5)
+of which the SRAMs' views           4.81 mW
 of which the assumed SRAM power     16.50 mW
-of which the standard cells         17.05 mW
-Leakage at TT                       0.982 mW (1.006 mW before recovery)
-Static IR drop, worst rail          1.42% (9.9 mV)
+of which the standard cells         17.19 mW
+Leakage at TT                       0.981 mW (1.004 mW before recovery)
+Static IR drop, worst rail          1.43% (10.0 mV)
 ==================================  =========================================
 
 An SoC that uses both grades integrates the one whose views it reads; the
@@ -283,30 +283,30 @@ buses, so the sample bus covers the west and centre of the edge and the
 result stream its east, as in the block.
 
 The derivative's clock arrivals at its registers, which its port budgets
-count from, are given below (sign-off command, run signoff-15). The tree's
-skew at the flip-flops is 20.9 ps at SS, and its slew is under 60 ps at
-every pin at every corner (worst 46.9 ps at SS in the clock slew script).
+count from, are given below (sign-off command, run signoff-16). The tree's
+skew at the flip-flops is 22.2 ps at SS, and its slew is under 60 ps at
+every pin at every corner (worst 45.0 ps at SS in the clock slew script).
 
 ================  =========  =========  =========
 Clock             SS         TT         FF
 ================  =========  =========  =========
-``clk``           331 ps     245 ps     195 ps
-``ring_clk``      334 ps     248 ps     198 ps
+``clk``           316 ps     233 ps     185 ps
+``ring_clk``      290 ps     214 ps     170 ps
 ================  =========  =========  =========
 
-Power and drop on the same sustained workload at TT (run signoff-15),
+Power and drop on the same sustained workload at TT (run signoff-16),
 with the block's 12 feed points a rail, which all lie inside the smaller
 die:
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Power at TT, workload               37.59 mW (block 37.40 mW)
+Power at TT, workload               37.89 mW (block 37.28 mW)
 of which the SRAMs' views           4.56 mW
 of which the assumed SRAM power     16.50 mW
-of which the standard cells         16.52 mW
-Leakage at TT                       0.971 mW (1.005 mW before recovery)
-Static IR drop, worst rail          1.45% (10.1 mV)
+of which the standard cells         16.83 mW
+Leakage at TT                       0.985 mW (1.027 mW before recovery)
+Static IR drop, worst rail          1.46% (10.2 mV)
 ==================================  =========================================
 
 Estimates and what was not run
@@ -319,7 +319,11 @@ installed and was not run. The kit has no LVS deck, so the sign-off
 command's LVS check traces the GDS's metal and vias to the cells' pins and
 extracts no device. At the sample and result ports the timing models agree
 with the flat layout's timing within the specification's tolerance at every
-corner of both grades (``make liberty-ports``, run signoff-12). Each input's
+corner of the block and the grade (``make liberty-ports``, run signoff-16).
+In the derivative's models the setup of ``smp_data[81]`` rising lies 0.85 to
+0.92 ps below flat timing, over the 0.5 ps tolerance, because that port's
+only load is a repair buffer 59 um from its pin; every other arc is within
+it. Each input's
 setup arc holds with every output loaded up to the maximum capacitance of
 its model pin; at a lighter load ``smp_valid`` and ``res_ready`` need up to
 7 ps less setup time than the model asks (specification, section Hand-off

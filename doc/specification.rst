@@ -241,15 +241,20 @@ flavour. The choice is made on extracted parasitics in both modes at SS and
 FF. At SS, with 20 ps of input slew and a 2.88 fF load, a median stage
 takes 27.3 ps in SLVT, 33.3 ps in LVT and 43.2 ps in RVT, so with the 5%
 late derate one swap adds about 6.3 ps (SLVT to LVT) or 10.4 ps (LVT to
-RVT). The stage's extraction read up to 4.0 ps (SS) and 6.8 ps (FF) more
-slack than the sign-off command's at some endpoints of the routed block
-(run leak-01), so its bounds carry a guard of 7 ps. Every path through a
-swapped cell must keep the worst setup slack before the stage plus one LVT
-to RVT step and the guard, and a cell is tried only where its slack also
-covers its own swap. The fan-in cone of every endpoint within two LVT to
-RVT steps and the guard of its mode and corner's worst setup slack, or
-within the guard of its worst hold slack, keeps every cell and every load
-on its nets, so that the delays and slews of those paths cannot change.
+RVT). Against the sign-off command's parasitics, within 100 ps of the worst,
+the stage's extraction read up to 4.7 ps more setup slack at SS and up to
+9.9 ps more hold slack at FF on the final layouts of the three
+configurations (``make extraction-guard``, runs guard-01 and signoff-16),
+so its setup bounds carry a guard of 7 ps and its hold bounds one of 12 ps.
+At the corners that do not bind it read up to 20.2 ps more hold slack at
+SS and 7.8 ps more setup slack at FF, far from the worst, which the guards
+do not cover. Every path through a swapped cell must keep the worst setup
+slack before the stage plus one LVT to RVT step and the setup guard, and a
+cell is tried only where its slack also covers its own swap. The fan-in
+cone of every endpoint within two LVT to RVT steps and the setup guard of
+its mode and corner's worst setup slack, or within the hold guard of its
+worst hold slack, keeps every cell and every load on its nets, so that the
+delays and slews of those paths cannot change.
 The worst setup and hold slack of each mode and corner must not fall below
 its value before the stage, and a swap that lowers one, or adds a slew,
 load or fanout fault, is taken back. The sign-off command's frozen check,

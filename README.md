@@ -14,94 +14,122 @@ a 2160p30 4:2:0 program. A compact derivative of the 1.125 GHz block lays
 out the same netlist in a 65% outline (die 26,757 um2, 17% less than the
 block's 32,202 um2), with its own floorplan, pin positions and views.
 
-This is release 1.5: the compact derivative is laid out again with a
-spare grid fitted to its core (69 clusters, 1.04% of its standard-cell
-area), and the rehearsal of an engineering change on the core clock closes
-in all three configurations with its term on an early input. The block and
-the grade are the layouts of release 1.3, rebuilt byte for byte. Every
-layout holds spare cells, and `make eco` puts a netlist change onto a
-routed database with spare cells, metal and vias alone; a register that a
-change adds joins its scan chain by metal.
+This is release 1.6. The status crossing from the core to the ring keeps
+in step through a core reset in any phase, the window keeps full CTUs at
+two cycles a centre when the block is built with 27 lanes, `scan_en` is
+timed in the shift mode against its port budget, and the leakage stage's
+extraction guard is measured on the hold side as well. All three
+configurations are laid out anew from the changed RTL and constraints and
+signed off with the release bars. Every layout holds spare cells, and
+`make eco` puts a netlist change onto a routed database with spare cells,
+metal and vias alone; a register that a change adds joins its scan chain by
+metal.
 
-![Routed layout of the compact derivative, run signoff-15](runs/signoff-15-compact.png)
+![Routed layout of the 1.125 GHz block, run signoff-16](runs/signoff-16.png)
 
-The routed layouts of the block and the grade are `runs/signoff-12.png` and
-`runs/signoff-12-1200.png` (unchanged since 1.3).
+The routed layouts of the grade and the derivative are
+`runs/signoff-16-1200.png` and `runs/signoff-16-compact.png`.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-figures of the three configurations from the release run of 1.5,
-signoff-15: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit `f9d2449` with an empty build folder, 108 minutes on 15 cores. It
-signed off the block and the grade and ran every own script of all three
-configurations, passing. Its sign-off command on the derivative was ended
-by the kernel for want of memory while a CI run and ECO sign-off runs went
-beside it, so a second clean checkout of the same commit, with an empty
-build folder, ran `make signoff SIGNOFF_ARGS=--release GRADES=compact` (48
-minutes). The sign-off command's whole run with the release bars gave
-SIGNOFF PASS for `tamega_alf`, `tamega_alf_1200` and `tamega_alf_compact`
-(30 checks each, record 17 of 17), each frozen check passed (25 of 25), and
-every own script passed in each configuration.
-The record check compared each configuration with the figures that its
-own layout recorded before (signoff-13 for the block and the grade, the
-recording run of signoff-15 for the derivative). The leakage before
-recovery comes from `make leakage-before` on the same layouts (signoff-12
-for the block and the grade, signoff-15 for the derivative). The commits
-after `f9d2449` change the project's equivalence run, which now proves each
-final netlist register by register against its synthesis before the proof
-from reset (both pass on the three final netlists, equiv-01), the ECO
-descriptions, documents and run records, not the layouts. SRAM timing and power rest on typical-only views and are
-estimates, and the IR drop rests on assumed feed points.
+figures of the three configurations from the release run of 1.6,
+signoff-16: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit `cb8c0d9` with an empty build folder, 139 minutes on 15
+cores. The sign-off command's whole run with the release bars gave SIGNOFF
+PASS for `tamega_alf`, `tamega_alf_1200` and `tamega_alf_compact` (30
+checks each, record 17 of 17), and each frozen check of the leakage stage
+passed (25 of 25). Every own script passed for the block and the grade.
+For the derivative every own script passed but the timing models against
+flat timing (`make liberty-ports`): one setup arc of its model,
+`smp_data[81]` rising, lies 0.92 ps below flat timing at SS (0.89 and
+0.85 ps at TT and FF), over the specification's 0.5 ps, so the derivative
+is not signed off (open list below). The record check compared each
+configuration with the figures that the same layout, built on the working
+machine byte for byte, recorded before the release (signoff-16). The
+commits after `cb8c0d9` change documents, run records and the pending list
+only. SRAM timing and power rest on typical-only views and are estimates,
+and the IR drop rests on assumed feed points.
 
 | Target | Goal | 1.125 GHz block | 1.2 GHz grade | Compact derivative | State |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +25.3 ps (func), +6,604 ps (shift) | +25.4 ps, +6,665 ps | +20.8 ps, +6,569 ps | met |
-| Hold, also at FF | no violation | +8.5 ps at FF, +25.1 ps at SS | +7.7 ps, +24.3 ps | +8.3 ps, +26.6 ps | met |
+| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +25.5 ps (func), +3,004 ps (shift) | +18.6 ps, +3,227 ps | +19.9 ps, +2,833 ps | met |
+| Hold, also at FF | no violation | +7.8 ps at FF, +24.1 ps at SS | +7.8 ps, +23.5 ps | +8.3 ps, +24.2 ps | met |
 | Ring clock | 200 MHz, asynchronous | 5 ns, crossings check passed | the same | the same | met |
 | Setup and hold uncertainty | 27 ps and 10 ps | in the constraints, checked by the sdc check | the same | the same | met |
-| Port budgets | 360 ps in, 400 ps out, 2.5 ns ring | in the constraints, checked by the sdc check | the same, in absolute time | the same | met |
-| Modes | functional, scan shift at 100 MHz | both timed; 16 chains, 14,375 scan flip-flops, shift simulated | the same | the same | met |
-| Utilization | 54% at RTL freeze; 65% at the floorplan for the derivative | 54.42% at the floorplan, 54.86% with the spares (56.63% and 57.08% routed) | 54.54% (56.76% and 57.20% routed) | 65.61%, 66.05% with the spares (68.41% and 68.85% routed) | met |
+| Port budgets | 360 ps in, 400 ps out, 2.5 ns ring; scan ports 30% of the shift period | in the constraints, checked by the sdc check; `scan_en` timed in shift, +5,226 ps to the registers at SS, hold +30.8 ps at FF | the same, in absolute time; +5,319 ps, +32.3 ps | the same; +5,269 ps, +27.5 ps | met |
+| Modes | functional, scan shift at 100 MHz | both timed; 16 chains, 14,374 scan flip-flops, shift simulated | the same | the same | met |
+| Utilization | 54% at RTL freeze; 65% at the floorplan for the derivative | 54.32% at the floorplan, 54.76% with the spares (56.47% and 56.92% routed) | 54.62%, 55.07% (56.75% and 57.20% routed) | 65.49%, 65.93% (68.29% and 68.73% routed) | met |
 | Outline | 3:2, long side north; die at most 32,202 um2 (26,800 um2 for the derivative) | core 217.08 x 144.72 um, die 219.24 x 146.88 um (32,202 um2) | the same | core 197.64 x 131.76 um, die 199.80 x 133.92 um (26,757 um2) | met |
-| Pin order and macro placement | as released; the derivative's own positions | unchanged; abstract equal to release 1.2's | the same | the same order, sides and layers; own spans and macro places | met |
-| SLVT share | at most 35% | 4.8% | 6.6% | 5.9% | met |
-| RVT share | at least 30% | 77.9% | 75.1% | 77.5% | met |
-| Static IR drop | at most 3% per rail | 1.39% (estimate) | 1.42% (estimate) | 1.45% (estimate) | met |
-| Clock path slew | 60 ps (specification) | 46.8 ps at SS | 47.1 ps at SS | 46.9 ps at SS | met |
-| SRAM clocks | each within 10 ps of its registers at SS | -2.7 to +8.0 ps | +0.5 to +6.2 ps | -4.5 to +4.5 ps | met |
-| Throughput | at most 3000 cycles per 1000 samples | 3000 | 3000 | 3000 | met, no margin |
+| Pin order and macro placement | as released; the derivative's own positions | unchanged; abstract equal to release 1.2's | the same | the same order, sides and layers; own spans and macro places; abstract equal to release 1.5's | met |
+| SLVT share | at most 35% | 5.0% | 6.5% | 7.2% | met |
+| RVT share | at least 30% | 77.7% | 75.0% | 76.9% | met |
+| Static IR drop | at most 3% per rail | 1.39% (estimate) | 1.43% (estimate) | 1.46% (estimate) | met |
+| Clock path slew | 60 ps (specification) | 49.6 ps at SS | 48.9 ps at SS | 45.0 ps at SS | met |
+| SRAM clocks | each within 10 ps of its registers at SS | -0.8 to +7.2 ps | -3.4 to +6.7 ps | -4.7 to +4.7 ps | met |
+| Throughput | at most 3000 cycles per 1000 samples (54000/L) | 3000 | 3000 | 3000 | met, no margin |
 | Result latency | at most 100,000 cycles | 46,224 at most over the bench runs (27,908 in the workload run) | the same | the same | met |
-| Power at TT, workload | at most 40.0 mW; 41.5 mW for the grade | 37.40 mW | 38.35 mW | 37.59 mW | met |
-| Standard cells' power | release 1.1's 16.17 mW plus the SRAM gates and spares (1.125 GHz) | 16.34 mW | 17.05 mW | 16.52 mW | open at 1.125 GHz (16.18 mW aimed, below) |
-| Leakage at TT | recorded before and after Vt recovery | 0.988 mW before, 0.966 mW after | 1.006 mW before, 0.982 mW after | 1.005 mW before, 0.971 mW after | met |
-| Spare cells | 1% to 2% of the standard-cell area, every register within a stated reach | 84 clusters, 1.27%; every register within 22.5 um of a spare flip-flop and 19.4 um of a spare gate (bound 25 um) | 84 clusters, 1.27%; 22.1 and 19.3 um | 69 clusters, 1.04%; 21.8 and 17.8 um | met |
-| Cells | about 50,000 (estimate) | 62,639 synthesized, 71,078 placed at L = 18 | 63,084 synthesized, 71,511 placed | the block's netlist, 71,453 placed | planned size corrected to about 62,000 |
+| Power at TT, workload | at most 40.0 mW; 41.5 mW for the grade | 37.28 mW | 38.49 mW | 37.89 mW | met |
+| Standard cells' power | release 1.1's 16.17 mW plus the SRAM gates and spares (1.125 GHz) | 16.22 mW | 17.19 mW | 16.83 mW | open at 1.125 GHz (16.18 mW aimed, below) |
+| Leakage at TT | recorded before and after Vt recovery | 0.986 mW before, 0.966 mW after | 1.004 mW before, 0.981 mW after | 1.027 mW before, 0.985 mW after | met |
+| Spare cells | 1% to 2% of the standard-cell area, every register within a stated reach | 84 clusters, 1.28%; every register within 22.6 um of a spare flip-flop and 20.3 um of a spare gate (bound 25 um) | 84 clusters, 1.27%; 22.2 and 18.3 um | 69 clusters, 1.05%; 22.2 and 17.7 um | met |
+| Cells | about 50,000 (estimate) | 62,319 synthesized, 70,551 placed at L = 18 | 63,294 synthesized, 71,589 placed | the block's netlist, 70,872 placed | planned size corrected to about 62,000 |
 | Coverage | 90% of lines and branches | 99.72% and 99.46% | the same | the same | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | the same | the same | met |
 
 The power at TT holds 16.5 mW that the specification's limits add for the
 seven SRAMs (the requirements' 3 mW and 1.5 mW, assumed for the IR
-analysis), on top of the SRAMs' own views (4.56 mW at 1.125 GHz, 4.80 mW
+analysis), on top of the SRAMs' own views (4.56 mW at 1.125 GHz, 4.81 mW
 at 1.2 GHz and 4.56 mW in the derivative). The block is flat and has one
 level, so flat timing across a hierarchy does not apply: the sign-off
-command times the whole layout at once.
+command times the whole layout at once. The shift mode's worst setup path
+runs from `scan_en` to the gated `scan_out[15]`.
 
 ## Closed and open
 
 Closed: the specification, port interface and arithmetic rules; the Python
 reference model with its generated cases; the full-size RTL of every unit at
 L = 18, frozen with the outline and the pin order; the self-checking
-testbench (12 runs, all passing), coverage and mutants; constraints in both
-modes, with a clock path slew limit; the flow from synthesis to GDS, with
-the spare clusters placed before global placement, a planned clock tree
-that clocks each SRAM with its registers, the scan chains restitched along
-the tree's leaves, hold repaired again on the final global routes, and
-leakage recovery by threshold swaps on the routed database; the metal-only
-ECO stage with its base-layer, equivalence and scan checks; the hand-off
-views and the integration notes; the sign-off command's release run, SIGNOFF
-PASS, and the leakage stage's frozen check for all three configurations
-(signoff-15), with every own script passing.
+testbench (12 runs in the sign-off command, all passing, and two more runs
+by `make bench-extra`), coverage and mutants; constraints in both modes,
+with a clock path slew limit and `scan_en` timed in the shift mode; the flow
+from synthesis to GDS, with the spare clusters placed before global
+placement, a planned clock tree that clocks each SRAM with its registers,
+the scan chains restitched along the tree's leaves, hold repaired again on
+the final global routes, and leakage recovery by threshold swaps on the
+routed database; the metal-only ECO stage with its base-layer, equivalence
+and scan checks; the hand-off views and the integration notes; the sign-off
+command's release run, SIGNOFF PASS, and the leakage stage's frozen check
+for all three configurations (signoff-16), with every own script passing
+for the block and the grade.
+
+The status crossing (specification, ring section; run status-01): the core
+reset no longer acts on the status handshake, so the ring never copies a
+status hold that an acknowledge cut short by the reset has left in motion.
+The assertion `a_status_settled` checks at every copy that the hold has
+been still for the two ring edges before it; it failed in the bench's
+`core_reset` run before the change, and the run `status_reset` of
+`make bench-extra`, which resets the core alone at 401 phases 0.1 ns apart
+across the handshake, failed it at its 58th reset. Both pass now.
+
+Lane count of 27 (specification, sections Window and Lane count of 27;
+run win27-01): the window's FIFO depth and its packer's take follow L, so
+a block built with L = 27 keeps full CTUs at 2000 cycles per 1000 centres
+(2065 before), in the cycle model and in the testbench, whose workload run
+now fails above 54000/L. The released L = 18 netlist is the same with and
+without the change. No L = 27 layout was made.
+
+The scan enable (specification, section Modes; run scanen-01): `scan_en`
+is free in the shift mode and timed against both shift clocks with its
+3 ns budget, so its buffer tree to every scan flip-flop and clock gate
+test enable is timed; the functional and ring inputs are listed as static
+crossings in that mode, and the reset crossings name it.
+
+The extraction guard (specification, section Leakage recovery; runs
+guard-01 and signoff-16): `make extraction-guard` compares hold slack as
+well as setup slack at SS and FF, and the leakage stage keeps a hold guard
+of its own, 12 ps, which covers the 9.9 ps measured at FF. It fails at the
+corners that do not bind (open list below).
 
 The compact derivative (specification, section Compact derivative;
 integration notes): the block's netlist in a 197.64 x 131.76 um core at
@@ -111,16 +139,11 @@ detailed route (run compact-01): with the block's rules scaled, the
 tightest global-route spot stood over the east line buffer under the
 sample bus's last pins, and three endpoints failed on the estimate; with
 the buffer between the two buses and no pin over it, none failed and the
-layout routed with no violation. It signed off on its first whole run
-(signoff-13) and with the release bars (signoff-14). Its spare grid keeps
-the nominal column pitch and adds one line (11 by 9 points, 18.0 by
-14.6 um), which gives 69 clusters, 1.04% of the standard-cell area, with
-every register within 21.8 um of a spare flip-flop and 17.8 um of a spare
-gate; grids of 13 or 14 columns took more clusters but left registers over
-the line buffers beyond the reach at global placement (compact-02). The
-spare report now fails a share outside 1% to 2%, as it did on the
-nominal grid's 0.99%. The new layout signed off with its figures recorded
-and again with the release bars (signoff-15).
+layout routed with no violation. Its spare grid keeps the nominal column
+pitch and adds one line (11 by 9 points, 18.0 by 14.6 um), which gives 69
+clusters; grids of 13 or 14 columns took more clusters but left registers
+over the line buffers beyond the reach at global placement (compact-02).
+The spare report fails a share outside 1% to 2%.
 
 Engineering changes (specification, section Engineering changes; integration
 notes; runs eco-01 to eco-04 and equiv-01): `make eco ECO=eco/NAME [GRADE=1200|compact]`
@@ -142,7 +165,32 @@ AO22x1 spare 11 um away, the block missed by 49.4 ps in the flow and
 decode, each configuration's own description keeps every choice register
 within 0.1 ps of its start slack, and setup and hold are met at SS and FF
 by the flow and by the command in all three configurations (eco-03).
-Neither rehearsal is applied to `rtl/` or to a released layout.
+Neither rehearsal is applied to `rtl/` or to a released layout. Their
+descriptions name spares, pins and nets of the layouts of release 1.5, so
+they run at commit `aaef209`, whose `make final` rebuilds those layouts;
+they are outside `make signoff` and CI and no longer resolve on the
+layouts of 1.6.
+
+Findings of the review of release 1.5:
+
+- After `rst_n` alone fell while the core answered a status request, the
+  status handshake could fall one phase behind and copy the hold 1.4 to
+  2.7 ns after each load, inside the 5 ns that the constraints allow. The
+  core reset no longer acts on the handshake (status-01).
+- At L = 27 the window gave 2065 cycles per 1000 centres on full CTUs
+  against 2000; the FIFO depth and the packer's take now follow L
+  (win27-01).
+- `scan_en` was under case analysis in both modes, so its tree and its
+  port budget were timed in no mode; it is timed in the shift mode now
+  (scanen-01).
+- The extraction guard measured setup alone, while the records named a
+  hold row; it measures both sides now (guard-01, signoff-16).
+- The port interface gave the status lag as about 15 ns; a count can
+  reach the ring up to nine ring cycles after it changes. The port
+  interface and the integration notes now also bound the configuration
+  latency, the status around either reset, the time of an invalid
+  message and the ring clock, and say when the sample port opens after a
+  picture and when `ring_clk` may stop.
 
 Findings of the review of release 1.4:
 
@@ -185,45 +233,52 @@ Releases, each named by the commit that its release run built:
   derivative.
 - 1.5: `f9d2449` (signoff-15), the two grades of 1.3 and the compact
   derivative with its spare grid fitted to its core.
+- 1.6: `cb8c0d9` (signoff-16), all three configurations laid out anew
+  with the status crossing kept in step through a core reset and
+  `scan_en` timed in the shift mode; the derivative is not signed off
+  (its timing model misses flat timing on one arc).
 
 Open, and listed in the run records, the specification or `signoff/pending`
-(row `cell-power`):
+(rows `cell-power`, `extraction-guard` and `liberty-ports-compact`):
 
-- The standard cells' power at 1.125 GHz is 16.34 mW, 0.16 mW over
+- The derivative's timing model misses flat timing on one arc: the setup
+  of `smp_data[81]` rising is 0.92 ps below flat timing at SS (0.89 ps at
+  TT, 0.85 ps at FF), over the specification's 0.5 ps (`make
+  liberty-ports`, signoff-16). The port's only load is a repair buffer
+  59 um from its pin, so the SoC's driver sees a long wire (74 ps of slew
+  at SS) that the model's tables do not follow. The flow takes a port whose
+  single load is a buffer as buffered, wherever that buffer stands; the
+  grade has three such ports (51.7 um at most) whose arcs are within the
+  tolerance, and the block none beyond 20 um. A reach for that rule
+  changes every layout and was not made for this release.
+- The leakage stage's extraction, against the command's parasitics, reads
+  up to 4.7 ps more setup slack at SS and 9.9 ps more hold slack at FF,
+  within its 7 and 12 ps guards on the sides that bind. At the corners
+  that do not bind `make extraction-guard` fails: up to 20.2 ps more hold
+  slack at SS (19.1 ps in the block, at a sample port register 74 ps above
+  the worst) and 7.8 ps more setup slack at FF in the derivative (300 ps
+  above the worst). The stage's swaps only slow cells, and it checks after
+  them that no worst slack fell in its own extraction.
+- The standard cells' power at 1.125 GHz is 16.22 mW, 0.04 mW over
   release 1.1's 16.17 mW with the SRAM gates (0.009 mW) and the spares
   (0.001 mW). The planned tree reached 16.16 mW on a layout without the
-  spares (run tree-01); with them and the second hold repair, the builder
-  made 933 clock buffers (3.68 mW) against 920 (3.58 mW) and 3,412 hold
-  buffers against 3,171. The attempts so far: the SRAM gates' placement
-  (power-01), the tree plan (tree-01) and the release layout (signoff-12);
-  the tree still moves by about 0.1 mW with the placement. At 1.2 GHz the
-  standard cells fell from 17.48 to 17.05 mW.
-- Release 1.5 was signed off by two release runs of the same commit: the
-  first signed off the block and the grade, and its sign-off command on
-  the derivative was ended for want of memory; the second signed off the
-  derivative alone (signoff-15).
-- The derivative's spare share is met with 0.04 points to spare (1.04%);
-  grids that take more clusters left registers beyond the reach at global
-  placement (compact-02).
-- Two aims of the tree plan are missed: the mean insertion at SS is 328 ps
-  (block) and 327.0 ps (derivative) in the flow against 319 ps, and the
-  skew at the flip-flops is 33.7 ps in the grade against 30 ps (33.3 ps by
-  the command); the derivative's new layout meets the skew aim (19.7 ps in
-  the flow, 20.9 ps by the command). No check bounds either, and the
-  command's clock and slack checks pass.
-- Hold at FF is +7.7 ps in the grade by the command, under the flow's 8 ps
-  repair margin, though met.
+  spares (run tree-01). The attempts so far: the SRAM gates' placement
+  (power-01), the tree plan (tree-01) and the release layouts (signoff-12,
+  signoff-16); the tree still moves by about 0.1 mW with the placement
+  (962 clock buffers of `clk` and 3,018 hold buffers in signoff-16).
+- The skew aim of the tree plan is missed in the block and the grade: the
+  skew at the flip-flops is 32.4 and 36.5 ps in the flow against 30 ps
+  (31.1 and 34.1 ps by the command); the derivative meets it (23.5 ps).
+  The mean insertion at SS meets its 319 ps aim in the flow (315.6, 314.5
+  and 314.3 ps). No check bounds either, and the command's clock and slack
+  checks pass.
+- Hold at FF is +7.8 ps in the block and the grade by the command, under
+  the flow's 8 ps repair margin, though met.
 - The throughput goal is met exactly (3000 cycles per 1000 samples), with
   no margin, in every configuration.
-- The leakage stage judges only the worst slack of each mode and corner,
-  with a 7 ps guard for its extraction. Measured on the block's and the
-  grade's layouts (`make extraction-guard`, signoff-13) and on the
-  derivative's new layout (signoff-15), the stage reads at most 5.16 ps
-  better than the command's parasitics (the grade at FF), so the guard
-  holds with 1.8 ps to spare.
 - One mutant survives (a step limit of the fold stuck at 1), which the
   verification section of the specification argues is equivalent.
-- The sign-off command's rtl check rests 701 of its 43,977 compare
+- The sign-off command's rtl check rests 695 of its 43,974 compare
   points at 1.125 GHz (lane partial product bits) on random simulation. The
   final netlist of each configuration is also proved equal to the RTL by
   the project's equivalence run (`make final-equivalence`), with scan held
@@ -243,6 +298,9 @@ Open, and listed in the run records, the specification or `signoff/pending`
   workload fails on a function that the reference model does not have.
 - An ECO description names pins of the layout it was written for (repair
   buffers among them), so each configuration needs its own.
+- The bench cannot see the status hold, so the `status_reset` run relies
+  on the RTL assertion `a_status_settled` for its verdict; its reads of
+  the ring status pass on the handshake before the change as well.
 - The SRAMs have typical-only views, so paths through them, their power
   and the IR drop are estimates. The IR drop also rests on assumed feed
   points.
@@ -255,12 +313,15 @@ Open, and listed in the run records, the specification or `signoff/pending`
 
 The test command is `make ci` (also run by `.ci/run`). It runs the model's
 unit tests, checks the committed cases against the model, runs the sign-off
-command's lock, design, bench, coverage and mutant checks, and then, for
-every configuration side by side, the flow through global placement with
-its checks (the spare clusters among them), the equivalence proof and the
-early sign-off; the block's netlist, which the derivative lays out, is
-synthesized first. It took 9.1 minutes on 15 cores with nothing beside
-it (commit `c408fa4`, a clean clone with an empty HOME).
+command's lock, design, bench, coverage and mutant checks, the two bench
+runs outside the sign-off command (`make bench-extra`: `status_reset`, and
+the workload of a build whose default L is 27, which must give 2000
+cycles per 1000 samples), and then, for every configuration side by side,
+the flow through global placement with its checks (the spare clusters
+among them), the equivalence proof and the early sign-off; the block's
+netlist, which the derivative lays out, is synthesized first. It took 11.4
+minutes on 15 cores with nothing beside it (commit `cb8c0d9`, a clean
+clone with an empty HOME).
 
 `GRADE` selects the configuration of every flow target: `GRADE=1125` (the
 default) builds the 1.125 GHz block into `build/flow`, `GRADE=1200` the
@@ -308,8 +369,10 @@ in a lane, which the equivalence run must fail),
 `make path-classes` (near and failing endpoints of a stage by path
 class and unit, as the run records give them), `make power-breakdown`
 (the last sign-off run's power by SRAM, unit and cell kind, with each
-SRAM's enable duty) and `make extraction-guard` (the leakage stage's
-extraction against the last sign-off run's parasitics).
+SRAM's enable duty), `make extraction-guard` (the leakage stage's
+extraction against the last sign-off run's parasitics, setup and hold at
+SS and FF) and `make bench-extra` (the two bench runs outside the sign-off
+command).
 
 Engineering changes: `make eco ECO=eco/NAME [GRADE=1200|compact]`
 applies the change described in `eco/NAME` to the configuration's final
