@@ -19,8 +19,11 @@ in step through a core reset in any phase, the window keeps full CTUs at
 two cycles a centre when the block is built with 27 lanes, `scan_en` is
 timed in the shift mode against its port budget, and the leakage stage's
 extraction guard is measured on the hold side as well. All three
-configurations are laid out anew from the changed RTL and constraints and
-signed off with the release bars. Every layout holds spare cells, and
+configurations are laid out anew from the changed RTL and constraints. The
+sign-off command passes all three with the release bars, and the block and
+the grade are signed off; the derivative is not, because its timing model
+misses flat timing on one input arc by 0.42 ps beyond the specification's
+tolerance (open list below). Every layout holds spare cells, and
 `make eco` puts a netlist change onto a routed database with spare cells,
 metal and vias alone; a register that a change adds joins its scan chain by
 metal.
@@ -104,8 +107,8 @@ for all three configurations (signoff-16), with every own script passing
 for the block and the grade.
 
 The status crossing (specification, ring section; run status-01): the core
-reset no longer acts on the status handshake, so the ring never copies a
-status hold that an acknowledge cut short by the reset has left in motion.
+reset no longer acts on the status handshake, so the ring's view of the
+acknowledge never falls a phase behind and every copy takes a still hold.
 The assertion `a_status_settled` checks at every copy that the hold has
 been still for the two ring edges before it; it failed in the bench's
 `core_reset` run before the change, and the run `status_reset` of
