@@ -142,9 +142,10 @@ view sets the core's acknowledge as on the configuration side. The ring copies
 nothing while it is in reset, and an answer to a request that the ring reset
 cut short is absorbed into the set acknowledge.
 
-The core loads the hold every six ring cycles (30 ns at 200 MHz) and the ring
-copies it 12.3 to 13.3 ns after each load, so a count that changes just after a
-load reaches the ring status copy up to nine ring cycles later (45 ns at
+The core loads the hold every six ring cycles (30 ns at 200 MHz) and the
+ring copies it three ring cycles less two or three ``clk`` cycles after each
+load (12.3 to 13.3 ns at 200 MHz), so a count that changes just after a load
+reaches the ring status copy up to nine ring cycles later (45 ns at
 200 MHz).
 
 Resets and requests that meet
@@ -198,12 +199,13 @@ After either reset the core captures only once its acknowledge has fallen,
 which needs the request seen low, and the ring raises a request only once it
 has seen the acknowledge low. The configuration handshake stops when there is
 nothing to send, and it was also simulated with ring periods from 0.7 to
-25 ns. The status handshake runs without pause, and neither reset changes its
-period. The hold changes only at a load, which raises the acknowledge, and the
-ring copies the hold no earlier than the third ``ring_clk`` edge after that, so every copy
-takes a word that has been still for at least two ring periods. The assertion
-``a_status_settled`` checks this at every copy, and the bench's
-``status_reset`` run resets the core at swept phases of the handshake.
+25 ns. The status handshake runs without pause, and neither reset changes
+its period. The hold changes only at a load, which raises the acknowledge,
+and the ring copies the hold no earlier than the third ``ring_clk`` edge
+after that, so every copy takes a word that has been still for at least two
+ring periods. The assertion ``a_status_settled`` checks this at every copy,
+and the bench's ``status_reset`` run resets the core at swept phases of the
+handshake.
 
 Minimum reset lengths
 ---------------------
