@@ -121,12 +121,14 @@ from the last beat of a picture until the last word of that picture's message
 has entered the result interface, so that at most three of its words are
 still to leave the port. Otherwise it follows the free space in the
 window. With the source always valid, a picture of full CTUs is processed at
-one centre every three cycles with no gap between frames. Narrow partial CTUs
-at the right and bottom edges (32 luma columns or fewer, or 8 luma rows) lose
-a few cycles at row and frame changes, as the window section of the
-specification quantifies. A fold needs 39 cycles between captures, less than
-the 48 cycles of the smallest frame (16 centres), so the lanes never wait for
-it.
+one centre every 54/L cycles (three at L = 18, two at L = 27) with no gap
+between frames. Narrow partial CTUs at the right and bottom edges (32 luma
+columns or fewer, or 8 luma rows) lose a few cycles at row and frame changes,
+as the window section of the specification quantifies. At L = 18 a fold needs
+39 cycles between captures, less than the 48 cycles of the smallest frame (16
+centres), so the lanes never wait for it; at L = 27 the lanes wait for the
+fold after a frame of 16 centres (specification, Statistics units, Lane count
+of 27).
 
 3 Result words
 ==============
@@ -270,9 +272,9 @@ changes other than at a rising edge of ``clk``.
 without a result message. A result message in flight is cut off at a word
 boundary. The core then reloads the configuration from the shadow, clears the
 ESAO statistics (204 cycles), and discards beats until a start beat. The
-status counts return to 0. A status read during ``rst_n`` and up to 60 ns
-after it rises may still show the counts from before the reset. ``rst_n``
-does not disturb the ring or the shadow.
+status counts return to 0. A status read during ``rst_n`` and up to nine
+ring cycles after it rises may still show the counts from before the reset.
+``rst_n`` does not disturb the ring or the shadow.
 
 Counting the first rising edge of ``clk`` that samples ``rst_n`` high as edge
 1, ``smp_ready`` is 0 at edges 1 to 211. Its port register loads 1 at edge

@@ -14,19 +14,13 @@ a 2160p30 4:2:0 program. A compact derivative of the 1.125 GHz block lays
 out the same netlist in a 65% outline (die 26,757 um2, 17% less than the
 block's 32,202 um2), with its own floorplan, pin positions and views.
 
-This is release 1.6. The status crossing from the core to the ring keeps
-in step through a core reset in any phase, the window keeps full CTUs at
-two cycles a centre when the block is built with 27 lanes, `scan_en` is
-timed in the shift mode against its port budget, and the leakage stage's
-extraction guard is measured on the hold side as well. All three
-configurations are laid out anew from the changed RTL and constraints. The
-sign-off command passes all three with the release bars, and the block and
-the grade are signed off; the derivative is not, because its timing model
-misses flat timing on one input arc by 0.42 ps beyond the specification's
-tolerance (open list below). Every layout holds spare cells, and
-`make eco` puts a netlist change onto a routed database with spare cells,
-metal and vias alone; a register that a change adds joins its scan chain by
-metal.
+This is release 1.6. The sign-off command passes all three configurations
+with the release bars, and the block and the grade are signed off; the
+derivative is not, because its timing model misses flat timing on one input
+arc by 0.42 ps beyond the specification's tolerance (open list below).
+Every layout holds spare cells, and `make eco` puts a netlist change onto a
+routed database with spare cells, metal and vias alone; a register that a
+change adds joins its scan chain by metal.
 
 ![Routed layout of the 1.125 GHz block, run signoff-16](runs/signoff-16.png)
 
@@ -107,20 +101,18 @@ for all three configurations (signoff-16), with every own script passing
 for the block and the grade.
 
 The status crossing (specification, ring section; run status-01): the core
-reset no longer acts on the status handshake, so the ring's view of the
+reset does not act on the status handshake, so the ring's view of the
 acknowledge never falls a phase behind and every copy takes a still hold.
 The assertion `a_status_settled` checks at every copy that the hold has
-been still for the two ring edges before it; it failed in the bench's
-`core_reset` run before the change, and the run `status_reset` of
-`make bench-extra`, which resets the core alone at 401 phases 0.1 ns apart
-across the handshake, failed it at its 58th reset. Both pass now.
+been still for the two ring edges before it, in every bench run and in
+the run `status_reset` of `make bench-extra`, which resets the core alone
+at 401 phases 0.1 ns apart across the handshake.
 
 Lane count of 27 (specification, sections Window and Lane count of 27;
 run win27-01): the window's FIFO depth and its packer's take follow L, so
-a block built with L = 27 keeps full CTUs at 2000 cycles per 1000 centres
-(2065 before), in the cycle model and in the testbench, whose workload run
-now fails above 54000/L. The released L = 18 netlist is the same with and
-without the change. No L = 27 layout was made.
+a block built with L = 27 keeps full CTUs at 2000 cycles per 1000 centres,
+in the cycle model and in the testbench, whose workload run fails above
+54000/L. No L = 27 layout was made.
 
 The scan enable (specification, section Modes; run scanen-01): `scan_en`
 is free in the shift mode and timed against both shift clocks with its
@@ -136,17 +128,12 @@ corners that do not bind (open list below).
 
 The compact derivative (specification, section Compact derivative;
 integration notes): the block's netlist in a 197.64 x 131.76 um core at
-65.2% by the specification's measure, die 26,757 um2. Its floorplan was
-judged at placement and global route against the block's before any
-detailed route (run compact-01): with the block's rules scaled, the
-tightest global-route spot stood over the east line buffer under the
-sample bus's last pins, and three endpoints failed on the estimate; with
-the buffer between the two buses and no pin over it, none failed and the
-layout routed with no violation. Its spare grid keeps the nominal column
-pitch and adds one line (11 by 9 points, 18.0 by 14.6 um), which gives 69
-clusters; grids of 13 or 14 columns took more clusters but left registers
-over the line buffers beyond the reach at global placement (compact-02).
-The spare report fails a share outside 1% to 2%.
+65.2% by the specification's measure, die 26,757 um2. Its east line
+buffer stands between the two buses with no pin over it (run compact-01).
+Its spare grid keeps the nominal column pitch and adds one line (11 by 9
+points, 18.0 by 14.6 um), which gives 69 clusters with every register
+within the reach (compact-02). The spare report fails a share outside 1%
+to 2%.
 
 Engineering changes (specification, section Engineering changes; integration
 notes; runs eco-01 to eco-04 and equiv-01): `make eco ECO=eco/NAME [GRADE=1200|compact]`
@@ -173,56 +160,6 @@ descriptions name spares, pins and nets of the layouts of release 1.5, so
 they run at commit `aaef209`, whose `make final` rebuilds those layouts;
 they are outside `make signoff` and CI and no longer resolve on the
 layouts of 1.6.
-
-Findings of the review of release 1.5:
-
-- After `rst_n` alone fell while the core answered a status request, the
-  status handshake could fall one phase behind and copy the hold 1.4 to
-  2.7 ns after each load, inside the 5 ns that the constraints allow. The
-  core reset no longer acts on the handshake (status-01).
-- At L = 27 the window gave 2065 cycles per 1000 centres on full CTUs
-  against 2000; the FIFO depth and the packer's take now follow L
-  (win27-01).
-- `scan_en` was under case analysis in both modes, so its tree and its
-  port budget were timed in no mode; it is timed in the shift mode now
-  (scanen-01).
-- The extraction guard measured setup alone, while the records named a
-  hold row; it measures both sides now (guard-01, signoff-16).
-- The port interface gave the status lag as about 15 ns; a count can
-  reach the ring up to nine ring cycles after it changes. The port
-  interface and the integration notes now also bound the configuration
-  latency, the status around either reset, the time of an invalid
-  message and the ring clock, and say when the sample port opens after a
-  picture and when `ring_clk` may stop.
-
-Findings of the review of release 1.4:
-
-- The record of signoff-14 said that the extraction guard was not
-  measured on the layouts of 1.4, while this README gave it as measured
-  in signoff-13. The record now says that signoff-13 measured it on the
-  same layouts. On the derivative's new layout it is at most 2.60 ps
-  (signoff-15).
-- The core-clock rehearsal closes on the state decode input of the band
-  choice's select in every configuration, each description written from
-  its own netlist (eco-03). The clusters keep their x1 gates: on the late
-  input an x2 AO22 still missed by 17.3 ps (eco-02), and a cluster change
-  would redo every layout's base layers. Review rows 31 and 32 name eco-03.
-- The equivalence faults that ended with no answer now fail in seconds
-  (equiv-01), as described in the open list below.
-
-Findings of the review of release 1.3:
-
-- `runs/signoff.csv` held release 1.2's figures. Each configuration's
-  layout now has its own recorded figures (`--record`, signoff-13), and the
-  release run compared with them. The command refuses `--record` in a
-  release run, so the records come from runs of their own on the layouts
-  that the release rebuilds byte for byte.
-- The README's list of required tools now gives the tool of each part of
-  the project (below), with the names and versions in `tools/README.rst`.
-- Review rows 31 and 32 now rest on the core-clock rehearsal (eco-02): a
-  spare gate on the late input of a path with under about 80 ps of slack
-  misses setup at SS, and the spares' x1 drive limits before their
-  threshold (an SLVT spare would have gained 15 ps, an x2 drive 32 ps).
 
 Releases, each named by the commit that its release run built:
 
@@ -303,7 +240,7 @@ Open, and listed in the run records, the specification or `signoff/pending`
   buffers among them), so each configuration needs its own.
 - The bench cannot see the status hold, so the `status_reset` run relies
   on the RTL assertion `a_status_settled` for its verdict; its reads of
-  the ring status pass on the handshake before the change as well.
+  the ring status alone would not show a copy of a changing hold.
 - The SRAMs have typical-only views, so paths through them, their power
   and the IR drop are estimates. The IR drop also rests on assumed feed
   points.
