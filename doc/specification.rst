@@ -380,6 +380,15 @@ block does not give. It may lie up to 5 ps above it, which costs the
 integrator under 1% of the period and is still far below the error of a
 wrong corner or a missing derate (tens of ps).
 
+The tolerance holds only where a port drives a short wire. The model's
+setup and hold tables are indexed by the slew at the pin, while in flat
+timing a long wire from the pin to its first cell slows the slew that the
+first cell sees, which the tables do not follow. Every input but the two
+clocks therefore drives one buffer that stands within 20 um of its pin
+(Manhattan distance from the pin to the buffer's centre): the flow keeps a
+single buffer load within that reach and puts a buffer at the pin in front
+of any other load.
+
 Two inputs depend on the load of an output. The first gate of
 ``smp_valid``, the AND of valid and ready, also reads ``smp_ready``, and the
 first gate of ``res_ready`` reads ``res_data[63]`` (``res_data[62]`` in the

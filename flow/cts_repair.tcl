@@ -20,18 +20,29 @@ unset_case_analysis [get_ports scan_en]
 # Input port buffers
 # ----------------------------------------------------------------------------
 
-# An input that drives logic straight from its pin takes a buffer beside the
-# port. The asynchronous resets have no hold check and so get none from
-# repair.
+# Every input but the two clocks drives one buffer that stands within
+# port_buffer_reach of its pin (Manhattan distance from the pin to the
+# buffer's centre), so that no input drives a long wire to its first cell
+# and the timing model's setup and hold at the pin follow flat timing
+# (specification, hand-off views). An input whose single load is already
+# such a buffer keeps it; any other gets a buffer at the pin, in front of
+# whatever it drove. The asynchronous resets have no hold check and so get
+# none from repair.
+set port_buffer_reach 20.0
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   lassign [$bterm getFirstPinLocation] found x y
-  set dbu [$block getDefUnits]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    set box [$inst getBBox]
+    set reach [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+    if {[string match BUF* [[$inst getMaster] getName]] && $reach <= $port_buffer_reach} continue
+  }
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
