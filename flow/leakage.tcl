@@ -113,14 +113,10 @@ set func_setup_before [lindex [dict get $slacks_before slow] 0]
 # 33.3 ps from SLVT to LVT and 33.3 to 43.2 ps from LVT to RVT.
 set step_delay [dict create L 6.3 R 10.4]
 
-# Against sign-off's parasitics this extraction read up to 4.7 ps more
-# setup slack at SS and up to 9.9 ps more hold slack at FF, at endpoints
-# within 100 ps of the worst (runs guard-01 and signoff-16), so the setup
-# bounds below carry a guard of 7 ps and the hold bounds one of 12 ps. At
-# the corners that do not bind, it read up to 20.2 ps more hold slack at SS
-# (19.1 ps in the block, at a sample port register 74 ps above the worst)
-# and 7.8 ps more setup slack at FF (300 ps above the worst), which the
-# guards do not cover.
+# Guards for the difference between this extraction and sign-off's
+# parasitics: 7 ps on the setup bounds below and 12 ps on the hold bounds.
+# Their measurement, and what they do not cover, are in the specification's
+# section Leakage recovery (make extraction-guard).
 set guard 7.0
 set hold_guard 12.0
 
