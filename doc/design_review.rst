@@ -401,11 +401,23 @@ derivative), worked through its outline before its first layout.
        had never been measured.
      - minor
      - The hold side is measured, and hold has a guard of its own, 12 ps,
-       which covers the corner that binds hold (at most 9.9 ps at FF on
-       the layouts of release 1.6). At SS the stage reads up to 20.2 ps
-       more hold slack, far from the worst; that miss is listed.
+       which covers the FF corner in the block and the grade (at most
+       9.6 ps). At sample port registers 48 to 74 ps above the worst hold
+       slack the stage reads up to 22.8 ps more (derivative, FF); that
+       miss is listed.
      - ``make extraction-guard`` on each final layout (runs guard-01 and
-       signoff-16)
+       signoff-17)
+   * - 42
+     - The flow took an input whose single load was a buffer as buffered,
+       wherever that buffer stood, so an input could drive a long wire
+       to its first cell (59 um at the derivative's ``smp_data[81]``),
+       and its timing model's setup arc lay 0.92 ps below flat timing.
+     - serious
+     - A single buffer load counts as the port's buffer only within a
+       reach of the pin (specification, section Hand-off views); any
+       other input gets a buffer at the pin.
+     - ``make liberty-ports`` on each final layout (runs signoff-16 and
+       signoff-17)
 
 2 Checked and found sound
 =========================

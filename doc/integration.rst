@@ -69,7 +69,7 @@ length.
 The port budgets count from the mean clock arrival at the block's
 registers. The SoC therefore budgets its paths to the sample bus and the
 result stream from the block's clock pin plus that arrival, which the table
-gives for the final layout (sign-off command, run signoff-16). The timing
+gives for the final layout (sign-off command, run signoff-17). The timing
 models and the constraint views carry the same figures.
 
 ================  =========  =========  =========
@@ -118,12 +118,12 @@ The supply pins are the VDD and VSS straps on M9, 1.6 um wide. The static
 drop figure assumes that each rail is fed at 12 points, on its M9 strap
 nearest each point of a 50 um grid (25, 75, 125 and 175 um east by 25, 75
 and 125 um north), until the SoC's bump map is known. The drop is given
-below with the power on the sustained workload at TT (run signoff-16).
+below with the power on the sustained workload at TT (run signoff-17).
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Power at TT, workload               37.28 mW (37.40 mW in release 1.5)
+Power at TT, workload               37.28 mW
 of which the SRAMs' views           4.56 mW
 of which the assumed SRAM power     16.50 mW
 of which the standard cells         16.22 mW
@@ -213,28 +213,28 @@ carry the prefix ``tamega_alf_1200``. The constraint views carry the
 grade's period and its own clock arrivals.
 
 The grade's clock arrivals at its registers, which its port budgets count
-from, are given below (sign-off command, run signoff-16). The tree's skew
-at the flip-flops is 34.1 ps at SS, and its slew is under 60 ps at every pin
-at every corner (worst 48.9 ps at SS in the clock slew script).
+from, are given below (sign-off command, run signoff-17). The tree's skew
+at the flip-flops is 34.7 ps at SS, and its slew is under 60 ps at every pin
+at every corner (worst 49.5 ps at SS in the clock slew script).
 
 ================  =========  =========  =========
 Clock             SS         TT         FF
 ================  =========  =========  =========
-``clk``           317 ps     233 ps     185 ps
+``clk``           316 ps     232 ps     184 ps
 ``ring_clk``      243 ps     180 ps     144 ps
 ================  =========  =========  =========
 
 Power and drop on the same sustained workload at TT, which the grade runs
-in less time (run signoff-16), with the same feed points:
+in less time (run signoff-17), with the same feed points:
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Power at TT, workload               38.49 mW (38.35 mW in release 1.5)
+Power at TT, workload               38.52 mW
 of which the SRAMs' views           4.81 mW
 of which the assumed SRAM power     16.50 mW
-of which the standard cells         17.19 mW
-Leakage at TT                       0.981 mW (1.004 mW before recovery)
+of which the standard cells         17.21 mW
+Leakage at TT                       0.983 mW (1.010 mW before recovery)
 Static IR drop, worst rail          1.43% (10.0 mV)
 ==================================  =========================================
 
@@ -283,29 +283,29 @@ buses, so the sample bus covers the west and centre of the edge and the
 result stream its east, as in the block.
 
 The derivative's clock arrivals at its registers, which its port budgets
-count from, are given below (sign-off command, run signoff-16). The tree's
-skew at the flip-flops is 22.2 ps at SS, and its slew is under 60 ps at
-every pin at every corner (worst 45.0 ps at SS in the clock slew script).
+count from, are given below (sign-off command, run signoff-17). The tree's
+skew at the flip-flops is 22.3 ps at SS, and its slew is under 60 ps at
+every pin at every corner (worst 46.2 ps at SS in the clock slew script).
 
 ================  =========  =========  =========
 Clock             SS         TT         FF
 ================  =========  =========  =========
-``clk``           316 ps     233 ps     185 ps
+``clk``           316 ps     232 ps     184 ps
 ``ring_clk``      290 ps     214 ps     170 ps
 ================  =========  =========  =========
 
-Power and drop on the same sustained workload at TT (run signoff-16),
+Power and drop on the same sustained workload at TT (run signoff-17),
 with the block's 12 feed points a rail, which all lie inside the smaller
 die:
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Power at TT, workload               37.89 mW (block 37.28 mW)
+Power at TT, workload               37.76 mW (block 37.28 mW)
 of which the SRAMs' views           4.56 mW
 of which the assumed SRAM power     16.50 mW
-of which the standard cells         16.83 mW
-Leakage at TT                       0.985 mW (1.027 mW before recovery)
+of which the standard cells         16.70 mW
+Leakage at TT                       0.972 mW (0.993 mW before recovery)
 Static IR drop, worst rail          1.46% (10.2 mV)
 ==================================  =========================================
 
@@ -319,12 +319,9 @@ installed and was not run. The kit has no LVS deck, so the sign-off
 command's LVS check traces the GDS's metal and vias to the cells' pins and
 extracts no device. At the sample and result ports the timing models agree
 with the flat layout's timing within the specification's tolerance at every
-corner of the block and the grade (``make liberty-ports``, run signoff-16).
-In the derivative's models the setup of ``smp_data[81]`` rising lies 0.85 to
-0.92 ps below flat timing, over the 0.5 ps tolerance, because that port's
-only load is a repair buffer 59 um from its pin; every other arc is within
-it. Each input's
-setup arc holds with every output loaded up to the maximum capacitance of
-its model pin; at a lighter load ``smp_valid`` and ``res_ready`` need up to
-7 ps less setup time than the model asks (specification, section Hand-off
-views).
+corner of all three configurations (``make liberty-ports``, run
+signoff-17): every arc lies between 0.27 ps below and 0.61 ps above flat
+timing. Each input's setup arc holds with every output loaded up to the
+maximum capacitance of its model pin; at a lighter load ``smp_valid`` and
+``res_ready`` need up to 7 ps less setup time than the model asks
+(specification, section Hand-off views).

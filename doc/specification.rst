@@ -241,16 +241,18 @@ flavour. The choice is made on extracted parasitics in both modes at SS and
 FF. At SS, with 20 ps of input slew and a 2.88 fF load, a median stage
 takes 27.3 ps in SLVT, 33.3 ps in LVT and 43.2 ps in RVT, so with the 5%
 late derate one swap adds about 6.3 ps (SLVT to LVT) or 10.4 ps (LVT to
-RVT). Against the sign-off command's parasitics, within 100 ps of the worst,
-the stage's extraction read up to 4.7 ps more setup slack at SS and up to
-9.9 ps more hold slack at FF on the final layouts of the three
-configurations (``make extraction-guard``, runs guard-01 and signoff-16),
-so its setup bounds carry a guard of 7 ps and its hold bounds one of 12 ps.
-At the corners that do not bind it read up to 20.2 ps more hold slack at
-SS and 7.8 ps more setup slack at FF, far from the worst, which the guards
-do not cover. Every path through a swapped cell must keep the worst setup
-slack before the stage plus one LVT to RVT step and the setup guard, and a
-cell is tried only where its slack also covers its own swap. The fan-in
+RVT). Its setup bounds carry a guard of 7 ps and its hold bounds one of
+12 ps (run guard-01). Against the sign-off command's parasitics, within
+100 ps of the worst, the stage's extraction reads at most 1.1 ps more setup
+slack at SS and 4.1 ps at FF on the final layouts of the three
+configurations, and at most 9.6 ps more hold slack at FF in the block and
+the grade (``make extraction-guard``, run signoff-17). At sample port
+registers 48 to 74 ps above the worst hold slack it reads more, up to
+19.1 ps at SS in the block and 16.6 ps at SS and 22.8 ps at FF in the
+derivative, which the hold guard does not cover. Every path through a
+swapped cell must keep the worst setup slack before the stage plus one LVT
+to RVT step and the setup guard, and a cell is tried only where its slack
+also covers its own swap. The fan-in
 cone of every endpoint within two LVT to RVT steps and the setup guard of
 its mode and corner's worst setup slack, or within the hold guard of its
 worst hold slack, keeps every cell and every load on its nets, so that the

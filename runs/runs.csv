@@ -43,3 +43,4 @@ eco-03,"rehearsal esao_chroma_bands on the state decode input of the band choice
 compact-02,"rtl L=18, the block's netlist in the derivative's outline, spare grid of 11 by 9 points (commit 9172f42)",5_4_fill (flow extraction); routed with 0 violations,13.2,0.0,8.6,0,0,11120.6,71453,68.85
 signoff-15,"rtl L=18, release commit f9d2449, clean checkouts (1.125 GHz / 1.2 GHz / compact); the derivative's figures recorded on its new layout",release sign-off PASS for all three configurations (the derivative in a second run); every own script passes,25.3 / 25.4 / 20.8,0.0,8.5 / 7.7 / 8.3,0,0,11112.1 / 11151.3 / 11120.6,71078 / 71511 / 71453,57.08 / 57.20 / 68.85
 signoff-16,"rtl L=18, release commit cb8c0d9, clean checkout (1.125 GHz / 1.2 GHz / compact); new layouts of all three, figures recorded on them",release sign-off PASS for all three configurations; every own script passes but the derivative's liberty-ports (one arc 0.92 ps optimistic),25.5 / 18.6 / 19.9,0.0,7.8 / 7.8 / 8.3,0,0,11062.4 / 11150.3 / 11089.4,70551 / 71589 / 70872,56.92 / 57.20 / 68.73
+signoff-17,"rtl L=18, release commit d2ee255, clean checkout (1.125 GHz / 1.2 GHz / compact); grade and derivative laid out with the input port buffer reach, the block unchanged",release sign-off PASS for all three configurations; every own script passes,25.5 / 22.5 / 28.7,0.0,7.8 / 7.8 / 7.8,0,0,11062.4 / 11161.3 / 11072.6,70551 / 71548 / 70907,56.92 / 57.23 / 68.66

@@ -14,63 +14,62 @@ a 2160p30 4:2:0 program. A compact derivative of the 1.125 GHz block lays
 out the same netlist in a 65% outline (die 26,757 um2, 17% less than the
 block's 32,202 um2), with its own floorplan, pin positions and views.
 
-This is release 1.6. The sign-off command passes all three configurations
-with the release bars, and the block and the grade are signed off; the
-derivative is not, because its timing model misses flat timing on one input
-arc by 0.42 ps beyond the specification's tolerance (open list below).
-Every layout holds spare cells, and `make eco` puts a netlist change onto a
-routed database with spare cells, metal and vias alone; a register that a
-change adds joins its scan chain by metal.
+This is release 1.7. The sign-off command passes all three configurations
+with the release bars, and with every own script passing, the block, the
+grade and the derivative are signed off. Every input but the clocks drives
+one buffer within 20 um of its pin, so the timing models follow flat timing
+at the ports. Every layout holds spare cells, and `make eco` puts a netlist
+change onto a routed database with spare cells, metal and vias alone; a
+register that a change adds joins its scan chain by metal.
 
-![Routed layout of the 1.125 GHz block, run signoff-16](runs/signoff-16.png)
+![Routed layout of the 1.125 GHz block, run signoff-17](runs/signoff-17.png)
 
 The routed layouts of the grade and the derivative are
-`runs/signoff-16-1200.png` and `runs/signoff-16-compact.png`.
+`runs/signoff-17-1200.png` and `runs/signoff-17-compact.png`.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-figures of the three configurations from the release run of 1.6,
-signoff-16: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit `cb8c0d9` with an empty build folder, 139 minutes on 15
+figures of the three configurations from the release run of 1.7,
+signoff-17: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit `d2ee255` with an empty build folder, 153 minutes on 15
 cores. The sign-off command's whole run with the release bars gave SIGNOFF
 PASS for `tamega_alf`, `tamega_alf_1200` and `tamega_alf_compact` (30
-checks each, record 17 of 17), and each frozen check of the leakage stage
-passed (25 of 25). Every own script passed for the block and the grade.
-For the derivative every own script passed but the timing models against
-flat timing (`make liberty-ports`): one setup arc of its model,
-`smp_data[81]` rising, lies 0.92 ps below flat timing at SS (0.89 and
-0.85 ps at TT and FF), over the specification's 0.5 ps, so the derivative
-is not signed off (open list below). The record check compared each
-configuration with the figures that the same layout, built on the working
-machine byte for byte, recorded before the release (signoff-16). The
-commits after `cb8c0d9` change documents, run records and the pending list
-only. SRAM timing and power rest on typical-only views and are estimates,
-and the IR drop rests on assumed feed points.
+checks each, record 17 of 17), each frozen check of the leakage stage
+passed (25 of 25), and every own script passed for all three
+configurations, the timing models against flat timing (`make
+liberty-ports`) among them. The record check compared each configuration
+with the figures that the same layout, built on the working machine byte
+for byte, recorded before the release (signoff-16 for the block, whose
+layout is unchanged, and signoff-17 for the grade and the derivative). The
+commits after `d2ee255` change documents, run records, the pending list
+and one comment of the leakage stage's script only. SRAM timing and power
+rest on typical-only views and are estimates, and the IR drop rests on
+assumed feed points.
 
 | Target | Goal | 1.125 GHz block | 1.2 GHz grade | Compact derivative | State |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +25.5 ps (func), +3,004 ps (shift) | +18.6 ps, +3,227 ps | +19.9 ps, +2,833 ps | met |
-| Hold, also at FF | no violation | +7.8 ps at FF, +24.1 ps at SS | +7.8 ps, +23.5 ps | +8.3 ps, +24.2 ps | met |
+| Core clock at SS, 0.63 V, 100 C with OCV | 889 ps; 833 ps for the grade | setup slack +25.5 ps (func), +3,004 ps (shift) | +22.5 ps, +3,224 ps | +28.7 ps, +2,858 ps | met |
+| Hold, also at FF | no violation | +7.8 ps at FF, +24.1 ps at SS | +7.8 ps, +24.2 ps | +7.8 ps, +24.4 ps | met |
 | Ring clock | 200 MHz, asynchronous | 5 ns, crossings check passed | the same | the same | met |
 | Setup and hold uncertainty | 27 ps and 10 ps | in the constraints, checked by the sdc check | the same | the same | met |
-| Port budgets | 360 ps in, 400 ps out, 2.5 ns ring; scan ports 30% of the shift period | in the constraints, checked by the sdc check; `scan_en` timed in shift, +5,226 ps to the registers at SS, hold +30.8 ps at FF | the same, in absolute time; +5,319 ps, +32.3 ps | the same; +5,269 ps, +27.5 ps | met |
+| Port budgets | 360 ps in, 400 ps out, 2.5 ns ring; scan ports 30% of the shift period | in the constraints, checked by the sdc check; `scan_en` timed in shift, +5,226 ps to the registers at SS, hold +30.8 ps at FF | the same, in absolute time; +5,316 ps, +31.5 ps | the same; +5,289 ps, +21.3 ps | met |
 | Modes | functional, scan shift at 100 MHz | both timed; 16 chains, 14,374 scan flip-flops, shift simulated | the same | the same | met |
-| Utilization | 54% at RTL freeze; 65% at the floorplan for the derivative | 54.32% at the floorplan, 54.76% with the spares (56.47% and 56.92% routed) | 54.62%, 55.07% (56.75% and 57.20% routed) | 65.49%, 65.93% (68.29% and 68.73% routed) | met |
+| Utilization | 54% at RTL freeze; 65% at the floorplan for the derivative | 54.32% at the floorplan, 54.76% with the spares (56.47% and 56.92% routed) | 54.62%, 55.07% (56.79% and 57.23% routed) | 65.49%, 65.93% (68.22% and 68.66% routed) | met |
 | Outline | 3:2, long side north; die at most 32,202 um2 (26,800 um2 for the derivative) | core 217.08 x 144.72 um, die 219.24 x 146.88 um (32,202 um2) | the same | core 197.64 x 131.76 um, die 199.80 x 133.92 um (26,757 um2) | met |
 | Pin order and macro placement | as released; the derivative's own positions | unchanged; abstract equal to release 1.2's | the same | the same order, sides and layers; own spans and macro places; abstract equal to release 1.5's | met |
-| SLVT share | at most 35% | 5.0% | 6.5% | 7.2% | met |
-| RVT share | at least 30% | 77.7% | 75.0% | 76.9% | met |
+| SLVT share | at most 35% | 5.0% | 6.3% | 5.5% | met |
+| RVT share | at least 30% | 77.7% | 75.1% | 77.0% | met |
 | Static IR drop | at most 3% per rail | 1.39% (estimate) | 1.43% (estimate) | 1.46% (estimate) | met |
-| Clock path slew | 60 ps (specification) | 49.6 ps at SS | 48.9 ps at SS | 45.0 ps at SS | met |
-| SRAM clocks | each within 10 ps of its registers at SS | -0.8 to +7.2 ps | -3.4 to +6.7 ps | -4.7 to +4.7 ps | met |
+| Clock path slew | 60 ps (specification) | 49.6 ps at SS | 49.5 ps at SS | 46.2 ps at SS | met |
+| SRAM clocks | each within 10 ps of its registers at SS | -0.8 to +7.2 ps | -3.2 to +7.9 ps | -4.7 to +5.5 ps | met |
 | Throughput | at most 3000 cycles per 1000 samples (54000/L) | 3000 | 3000 | 3000 | met, no margin |
 | Result latency | at most 100,000 cycles | 46,224 at most over the bench runs (27,908 in the workload run) | the same | the same | met |
-| Power at TT, workload | at most 40.0 mW; 41.5 mW for the grade | 37.28 mW | 38.49 mW | 37.89 mW | met |
-| Standard cells' power | release 1.1's 16.17 mW plus the SRAM gates and spares (1.125 GHz) | 16.22 mW | 17.19 mW | 16.83 mW | open at 1.125 GHz (16.18 mW aimed, below) |
-| Leakage at TT | recorded before and after Vt recovery | 0.986 mW before, 0.966 mW after | 1.004 mW before, 0.981 mW after | 1.027 mW before, 0.985 mW after | met |
+| Power at TT, workload | at most 40.0 mW; 41.5 mW for the grade | 37.28 mW | 38.52 mW | 37.76 mW | met |
+| Standard cells' power | release 1.1's 16.17 mW plus the SRAM gates and spares (1.125 GHz) | 16.22 mW | 17.21 mW | 16.70 mW | open at 1.125 GHz (16.18 mW aimed, below) |
+| Leakage at TT | recorded before and after Vt recovery | 0.986 mW before, 0.966 mW after | 1.010 mW before, 0.983 mW after | 0.993 mW before, 0.972 mW after | met |
 | Spare cells | 1% to 2% of the standard-cell area, every register within a stated reach | 84 clusters, 1.28%; every register within 22.6 um of a spare flip-flop and 20.3 um of a spare gate (bound 25 um) | 84 clusters, 1.27%; 22.2 and 18.3 um | 69 clusters, 1.05%; 22.2 and 17.7 um | met |
-| Cells | about 50,000 (estimate) | 62,319 synthesized, 70,551 placed at L = 18 | 63,294 synthesized, 71,589 placed | the block's netlist, 70,872 placed | planned size corrected to about 62,000 |
+| Cells | about 50,000 (estimate) | 62,319 synthesized, 70,551 placed at L = 18 | 63,294 synthesized, 71,548 placed | the block's netlist, 70,907 placed | planned size corrected to about 62,000 |
 | Coverage | 90% of lines and branches | 99.72% and 99.46% | the same | the same | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | the same | the same | met |
 
@@ -97,8 +96,8 @@ the final global routes, and leakage recovery by threshold swaps on the
 routed database; the metal-only ECO stage with its base-layer, equivalence
 and scan checks; the hand-off views and the integration notes; the sign-off
 command's release run, SIGNOFF PASS, and the leakage stage's frozen check
-for all three configurations (signoff-16), with every own script passing
-for the block and the grade.
+for all three configurations, with every own script passing for all three
+(signoff-17).
 
 The status crossing (specification, ring section; run status-01): the core
 reset does not act on the status handshake, so the ring's view of the
@@ -121,10 +120,16 @@ test enable is timed; the functional and ring inputs are listed as static
 crossings in that mode, and the reset crossings name it.
 
 The extraction guard (specification, section Leakage recovery; runs
-guard-01 and signoff-16): `make extraction-guard` compares hold slack as
+guard-01 and signoff-17): `make extraction-guard` compares hold slack as
 well as setup slack at SS and FF, and the leakage stage keeps a hold guard
-of its own, 12 ps, which covers the 9.9 ps measured at FF. It fails at the
-corners that do not bind (open list below).
+of its own, 12 ps. It fails at sample port registers far from the worst
+(open list below).
+
+The input port buffers (specification, section Hand-off views; run
+signoff-17): every input but the two clocks drives one buffer within 20 um
+of its pin, so no port drives a long wire to its first cell, and every arc
+of the timing models lies between 0.27 ps below and 0.61 ps above flat
+timing at every corner of all three configurations (`make liberty-ports`).
 
 The compact derivative (specification, section Compact derivative;
 integration notes): the block's netlist in a 197.64 x 131.76 um core at
@@ -158,8 +163,8 @@ by the flow and by the command in all three configurations (eco-03).
 Neither rehearsal is applied to `rtl/` or to a released layout. Their
 descriptions name spares, pins and nets of the layouts of release 1.5, so
 they run at commit `aaef209`, whose `make final` rebuilds those layouts;
-they are outside `make signoff` and CI and no longer resolve on the
-layouts of 1.6.
+they are outside `make signoff` and CI and do not resolve on the layouts
+of 1.7.
 
 Releases, each named by the commit that its release run built:
 
@@ -177,42 +182,38 @@ Releases, each named by the commit that its release run built:
   with the status crossing kept in step through a core reset and
   `scan_en` timed in the shift mode; the derivative is not signed off
   (its timing model misses flat timing on one arc).
+- 1.7: `d2ee255` (signoff-17), the block of 1.6, and the grade and the
+  derivative laid out with every input buffered within 20 um of its pin;
+  all three signed off.
 
 Open, and listed in the run records, the specification or `signoff/pending`
-(rows `cell-power`, `extraction-guard` and `liberty-ports-compact`):
+(rows `cell-power` and `extraction-guard`):
 
-- The derivative's timing model misses flat timing on one arc: the setup
-  of `smp_data[81]` rising is 0.92 ps below flat timing at SS (0.89 ps at
-  TT, 0.85 ps at FF), over the specification's 0.5 ps (`make
-  liberty-ports`, signoff-16). The port's only load is a repair buffer
-  59 um from its pin, so the SoC's driver sees a long wire (74 ps of slew
-  at SS) that the model's tables do not follow. The flow takes a port whose
-  single load is a buffer as buffered, wherever that buffer stands; the
-  grade has three such ports (51.7 um at most) whose arcs are within the
-  tolerance, and the block none beyond 20 um. A reach for that rule
-  changes every layout and was not made for this release.
-- The leakage stage's extraction, against the command's parasitics, reads
-  up to 4.7 ps more setup slack at SS and 9.9 ps more hold slack at FF,
-  within its 7 and 12 ps guards on the sides that bind. At the corners
-  that do not bind `make extraction-guard` fails: up to 20.2 ps more hold
-  slack at SS (19.1 ps in the block, at a sample port register 74 ps above
-  the worst) and 7.8 ps more setup slack at FF in the derivative (300 ps
-  above the worst). The stage's swaps only slow cells, and it checks after
-  them that no worst slack fell in its own extraction.
+- `make extraction-guard` fails in the block and the derivative (signoff-17).
+  Against the command's parasitics, within 100 ps of the worst, the
+  leakage stage's extraction reads at most 1.1 ps more setup slack at SS
+  and 4.1 ps at FF in all three configurations, within its 7 ps guard, but
+  more hold slack than its 12 ps hold guard at sample port registers far
+  from the worst: at SS up to 19.1 ps in the block (74 ps above the worst)
+  and 16.6 ps in the derivative (48 ps above), and at FF 22.8 ps in the
+  derivative (58 ps above the worst; 9.6 ps at most in the block). The
+  grade passes. The stage's swaps only slow cells, and it checks after them
+  that no worst slack fell in its own extraction.
 - The standard cells' power at 1.125 GHz is 16.22 mW, 0.04 mW over
   release 1.1's 16.17 mW with the SRAM gates (0.009 mW) and the spares
   (0.001 mW). The planned tree reached 16.16 mW on a layout without the
   spares (run tree-01). The attempts so far: the SRAM gates' placement
   (power-01), the tree plan (tree-01) and the release layouts (signoff-12,
   signoff-16); the tree still moves by about 0.1 mW with the placement
-  (962 clock buffers of `clk` and 3,018 hold buffers in signoff-16).
+  (962 clock buffers of `clk` and 3,018 hold buffers in the block's
+  layout, counted in signoff-16 on the layout that signoff-17 signs off).
 - The skew aim of the tree plan is missed in the block and the grade: the
-  skew at the flip-flops is 32.4 and 36.5 ps in the flow against 30 ps
-  (31.1 and 34.1 ps by the command); the derivative meets it (23.5 ps).
-  The mean insertion at SS meets its 319 ps aim in the flow (315.6, 314.5
-  and 314.3 ps). No check bounds either, and the command's clock and slack
+  skew at the flip-flops is 32.4 and 37.6 ps in the flow against 30 ps
+  (31.1 and 34.7 ps by the command); the derivative meets it (21.9 ps).
+  The mean insertion at SS meets its 319 ps aim in the flow (315.6, 314.2
+  and 315.0 ps). No check bounds either, and the command's clock and slack
   checks pass.
-- Hold at FF is +7.8 ps in the block and the grade by the command, under
+- Hold at FF is +7.8 ps in all three configurations by the command, under
   the flow's 8 ps repair margin, though met.
 - The throughput goal is met exactly (3000 cycles per 1000 samples), with
   no margin, in every configuration.
