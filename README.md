@@ -260,8 +260,8 @@ the workload of a build whose default L is 27, which must give 2000
 cycles per 1000 samples), and then, for every configuration side by side,
 the flow through global placement with its checks (the spare clusters
 among them), the equivalence proof and the early sign-off; the block's
-netlist, which the derivative lays out, is synthesized first. It took 11.4
-minutes on 15 cores with nothing beside it (commit `cb8c0d9`, a clean
+netlist, which the derivative lays out, is synthesized first. It took 12.9
+minutes on 15 cores with nothing beside it (commit `0a1ae50`, a clean
 clone with an empty HOME).
 
 `GRADE` selects the configuration of every flow target: `GRADE=1125` (the
